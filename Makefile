@@ -92,7 +92,8 @@ $(eval $(call inputs,image,$(BUILD)/3_3_repair.odb flow/image.tcl))
 $(eval $(call inputs,cts,$(BUILD)/3_3_repair.odb flow/corners.tcl flow/figures.tcl flow/cts.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,grt,$(BUILD)/4_1_cts.odb flow/corners.tcl flow/figures.tcl flow/global_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,drt,$(BUILD)/5_1_grt.odb flow/corners.tcl flow/detail_route.tcl constraints/mud_func.sdc))
-$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb flow/corners.tcl flow/figures.tcl flow/eco.tcl constraints/mud_func.sdc))
+$(eval $(call inputs,spef,$(BUILD)/5_2_route.odb flow/corners.tcl flow/eco_extract.tcl))
+$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/corners.tcl flow/figures.tcl flow/eco.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,final,$(BUILD)/5_3_eco.odb flow/corners.tcl flow/figures.tcl flow/final.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,gds,$(BUILD)/6_final.def))
 $(eval $(call inputs,lef,$(BUILD)/6_final.odb scripts/write_lef scripts/check_floorplan.py))
@@ -144,6 +145,9 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/sums/grt
 
 $(BUILD)/5_2_route.odb: $(BUILD)/sums/drt
 	$(call stage,detail_route)
+
+$(BUILD)/5_2_route.spef: $(BUILD)/sums/spef
+	$(call stage,eco_extract)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	$(call stage,eco)

@@ -349,8 +349,12 @@ of all registers, which is where the port budgets count from. A micron of
 extra clock wire counts as 0.2 ps in the choice, because long stubs load the
 delay chains that other gates hang on. Free flops of the root go to the tap
 nearest the mean. Six passes are run, and a gate or flop within 8 ps of the
-mean stays where it is. A gate or flop still more than 12 ps early gets a
-BUFx12f in front of its clock pin, beside it, once per round. Each bank gate
+mean stays where it is. A move is made only where the chosen tap cuts the
+error by at least those 8 ps, and from the third pass on only errors over
+16 ps are moved, so that taps whose loads shift by a few ps do not swing
+gates back and forth. A gate or flop still more than 12 ps early gets a
+BUFx12f in front of its clock pin, beside it, once per round, for at most
+ten rounds. Each bank gate
 is then moved to the tap that clocks its macros 50 ps before the mean, which
 covers their 50 ps hold with the launching flop's own delay. A free flop that
 feeds a gate's enable is moved earlier only where that enable misses setup.
@@ -364,14 +368,23 @@ are barred everywhere else as weak drivers.
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, with every layer's
-capacity reduced by a quarter in global routing. The global-route stage draws
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing
+offers half of M2, 55% of M3 and three quarters of M4 to M7, because M2 and
+M3 carry the cells' pins and their access, and earlier detailed routes
+stopped mostly on them. From the clock tree on, detailed placement keeps one
+free site to the right of every cell it moves. The global-route stage draws
 the congestion map (``build/mud/5_1_congestion.png``), repairs slew, setup and
 hold on the global routes, and writes the congestion of each channel mouth to
 ``reports/5_1_mouths.txt``. Detailed routing starts only with no overflow and
-setup within 30 ps at SS. The ECO stage extracts the routed wires and swaps
-each clock gate whose enable misses setup to the SLVT cell of the same
-footprint, which keeps every pin in place. The final stage fills every row
+setup within 30 ps at SS; it runs on ten threads. The ECO stage extracts the
+routed wires into a SPEF in one session, and in another reads the routed
+database afresh (extraction drops the router's patches from the database in
+memory) and swaps cells on the paths that miss setup at SS to the SLVT
+flavour of the same cell, whose layout is the same, so that no wire moves.
+Clock gates, clock buffers and hold buffers keep their flavour, a cell
+through which hold has less than 15 ps keeps it too, and a pass of swaps
+that makes hold worse is taken back. Any change other than a flavour swap
+fails the stage. The final stage fills every row
 with plain fillers, writes the database, DEF, netlist and SPEF, and the GDS is
 streamed from the DEF with the cells as instances.
 
@@ -421,7 +434,10 @@ before and writing its own under ``build/mud/``.
    * - detailed route
      - flow/detail_route.tcl
      - 5_2_route.odb
-   * - clock-gate threshold ECO
+   * - routed parasitics for the ECO
+     - flow/eco_extract.tcl
+     - 5_2_route.spef
+   * - threshold ECO
      - flow/eco.tcl
      - 5_3_eco.odb
    * - fill, netlist, parasitics

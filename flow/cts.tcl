@@ -9,6 +9,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # legal start
 check_placement -verbose
 
+# a free site on the right of each cell when detailed placement moves it,
+# which spaces the M2 pins of neighbours apart for the router (first passes
+# of earlier detailed routes stopped mostly on M2 end-of-line keep-outs)
+set_placement_padding -global -right 1
+
 # clock wires
 # the platform estimates clock nets at 51 ohm/um, and the tree is routed on M5 at 19
 set_wire_rc -clock -layer M5
@@ -245,6 +250,7 @@ puts [format "registers of clk: %d, late arrival %.1f to %.1f ps, mean %.1f ps" 
 
 # one level at a time, deepest first, so that a parent gate sees its
 # children in place. a gate or flop within 8 ps of the mean stays.
+set threshold 8
 foreach pass {1 2 3 4 5 6} {
   set moved 0
   set worst 0.0
@@ -267,14 +273,20 @@ foreach pass {1 2 3 4 5 6} {
     }
     foreach {clock error} $loads {
       set worst [expr {max($worst, abs($error))}]
-      if {abs($error) <= 8} continue
+      if {abs($error) <= $threshold} continue
       set source [source_net [$clock getNet]]
       if {![dict exists $tap_lists [$source getName]]} {
         dict set tap_lists [$source getName] [source_taps $source]
       }
       lassign [[$clock getInst] getLocation] x y
       set needed [expr {[tap_time [$clock getNet]] - $error}]
-      lappend moves $clock [lindex [nearest_tap [dict get $tap_lists [$source getName]] $needed $x $y] 0]
+      lassign [nearest_tap [dict get $tap_lists [$source getName]] $needed $x $y] net time
+      # damping: a move must cut the error by the threshold, and from the
+      # third pass on only errors over twice the threshold are moved, so that
+      # tap loads that shift a few ps do not swing the gates back and forth
+      if {abs($time - $needed) > abs($error) - $threshold} continue
+      if {$pass >= 3 && abs($error) <= 2 * $threshold} continue
+      lappend moves $clock $net
     }
     foreach {clock net} $moves {
       incr moved [move_clock_pin $clock $net]
@@ -292,7 +304,7 @@ foreach pass {1 2 3 4 5 6} {
 # front of its clock pin, beside it, as many times as it stays over 12 ps early.
 set mean [mean_arrival $registers]
 set trimmed 0
-foreach round {1 2 3 4 5 6} {
+foreach round {1 2 3 4 5 6 7 8 9 10} {
   set late_pins {}
   foreach depth [dict keys $gates] {
     foreach name [dict get $gates $depth] {

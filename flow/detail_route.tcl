@@ -1,4 +1,7 @@
 source flow/corners.tcl
+# the router runs on ten threads, pinned so that a rerun repeats exactly,
+# which leaves four cores of the machine to the checks beside it
+set_thread_count 10
 source flow/figures.tcl
 
 # global route judged

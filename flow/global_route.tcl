@@ -11,7 +11,13 @@ source $platform/setRC.tcl
 # the run is kept with its overflow, so that the map can be read before any
 # detailed route is tried
 set_routing_layers -signal M2-M7 -clock M4-M7
+# M2 and M3 carry the cells' pins and their access, and the first detailed
+# route stopped mostly on them, so they are offered less: a trial on this
+# floorplan moved a quarter of the M3 demand up to M4 with no overflow
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.45
+set_placement_padding -global -right 1
 file mkdir $build/reports
 file delete {*}[glob -nocomplain $build/reports/5_1_congestion*]
 global_route -congestion_iterations 50 -allow_congestion -verbose \
