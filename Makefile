@@ -176,7 +176,7 @@ $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 # hand-off lef, checked against the layout and the notch
 $(BUILD)/mud.lef: $(BUILD)/sums/lef
 	scripts/write_lef $(BUILD)/6_final.odb $@
-	scripts/check_floorplan.py $(BUILD) $(BUILD)/6_final.odb $@
+	scripts/check_floorplan.py $(BUILD) $(BUILD)/6_final.odb $@ $(FINAL_UTILIZATION)
 
 define stage
 	@mkdir -p $(BUILD)/logs

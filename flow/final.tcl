@@ -8,14 +8,18 @@ source $platform/setRC.tcl
 
 # fill
 # plain fillers only, because decaps placed after routing can break spacing
-# to the wires above them. the taps stay where the floorplan put them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to the wires above them. each gap takes the filler of its neighbours'
+# threshold implant, so all three flavours are offered. the taps stay where
+# the floorplan put them.
+set fillers {}
+foreach vt {L R SL} { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/6_final.v
 
 # routed layout picture
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -9,6 +9,9 @@ import odb
 build = sys.argv[1] if len(sys.argv) > 1 else "build/mud"
 database = sys.argv[2] if len(sys.argv) > 2 else f"{build}/3_3_repair.odb"
 lef = sys.argv[3] if len(sys.argv) > 3 else None
+# the placed design may hold 57%; the tree, the scan enable's buffers and the
+# hold buffers add about 4 points, so the final database is given 62
+utilization_limit = float(sys.argv[4]) if len(sys.argv) > 4 else 57.0
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -44,8 +47,8 @@ for inst in block.getInsts():
         area += master.getWidth() * master.getHeight()
 utilization = 100.0 * area / l_area
 print(f"utilization over the L: {utilization:.1f}%")
-if utilization > 57.0:
-    fail(f"utilization over the L is {utilization:.1f}%, above 57%")
+if utilization > utilization_limit:
+    fail(f"utilization over the L is {utilization:.1f}%, above {utilization_limit:g}%")
 
 # nothing in the notch
 for row in block.getRows():
@@ -188,20 +191,40 @@ def first_stage(name):
     return origin in ("rst_n", "presetn") or (origin in clock and clock[origin] != clock[name])
 
 
+def scan_loads(net, port):
+    """scan inputs and lockup latches reached from a net through buffers,
+    which repair and hold fixing put between links, and whether the chain's
+    output port is reached"""
+    loads = []
+    reached = any(bterm.getName() == port for bterm in net.getBTerms())
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        master = iterm.getInst().getMaster().getName()
+        if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+            loads.append(iterm)
+        elif pin == "A" and re.match(r"(BUF|HB)", master):
+            below = iterm.getInst().findITerm("Y").getNet()
+            if below is not None:
+                more, end = scan_loads(below, port)
+                loads += more
+                reached = reached or end
+    return loads, reached
+
+
 lengths = []
 seen = set()
 for chain in range(8):
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
-    out = block.findBTerm(f"scan_out[{chain}]").getNet()
+    port = f"scan_out[{chain}]"
     members = []
     latches = 0
-    while net is not None and net.getName() != out.getName():
-        loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
-                 or (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("DLL"))]
-        if len(loads) != 1:
-            scan_out_buffer = driver(out)
-            if not loads and scan_out_buffer is not None and scan_out_buffer.getInst().findITerm("A").getNet().getName() == net.getName():
-                break
+    while net is not None:
+        loads, reached = scan_loads(net, port)
+        if reached and not loads:
+            break
+        if len(loads) != 1 or reached:
             fail(f"chain {chain} branches or stops at net {net.getName()}")
             break
         inst = loads[0].getInst()
