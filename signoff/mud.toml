@@ -38,12 +38,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken by a two-stage synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers only pass the chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["bridge.request*"]
 reason = "request level of the APB handshake, taken by the register file's synchronizer"
@@ -62,6 +56,12 @@ reason = "held by the bridge while its request is up and used only after the syn
 scheme = "qualified"
 from = ["registers.rdata*", "registers.error*"]
 reason = "held by the register file while its acknowledge is up and taken only after the synchronized acknowledge"
+
+# the one latch of the design, added by the flow's scan stitch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where scan chain 7 passes from the clk flops to the pclk flops"
 
 [[inserted]]
 hold = { scan_en = 0 }
