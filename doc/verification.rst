@@ -317,6 +317,27 @@ more than 30 ps from its clock's mean or an interface has no register. The
 database after the second clock tree failed it, with the capture sample flops
 up to 126 ps late and the trigger samplers 392 ps early.
 
+Sign-off and the project's checks on the final database
+--------------------------------------------------------
+
+``make signoff`` builds every stage up to the final database, GDS and
+hand-off LEF, runs ``signoff run signoff/mud.toml`` on them, and then the
+project's own checks: the scan shift check on ``6_final.v``, the four-state
+reset check, the port-register clock check on ``6_final.odb`` with
+``6_final.spef``, the utilization over the L (at most 62% on the final
+database), the SLVT share (at most 25% of cells), the flops outside every
+clock gate (at most 200), and the power ratios of the three bench runs on the
+final netlist with its SPEF. The LEF stage also runs the floorplan check on
+the final database, which follows each scan chain through the repair and
+hold buffers between its links.
+
+The block is hardened flat: there is no partition and no timing model inside
+it, so the timing that sign-off reports for ``mud`` is its flat timing, from
+its own extraction of the routed database, one corner at a time. The flow's
+own figures (``reports/*_summary.txt``) load both corners in one session and
+may differ from sign-off's by a few ps. The results of each whole run are in
+``runs/signoff.rst``.
+
 Not checked
 -----------
 

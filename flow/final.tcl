@@ -29,6 +29,14 @@ save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# extraction fills the parasitics of one corner only, so the fast corner
+# timed clock and data wires without resistance (hold -141 ps at FF in the
+# first final run, against -33.5 ps on the same wires read from a spef).
+# the spef is read back for each corner before the reports.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final.spef
+}
 file mkdir $build/reports
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/6_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $build/reports/6_hold.rpt

@@ -139,3 +139,33 @@ given where the run reached the stage that measures them.
      - not run
      - 58.5% of the L
      - ``cts_route_4.rst``
+   * - clock tree 5 (full rebuild)
+     - 8de2cad RTL, 6cb2d44 flow
+     - synthesis to clock tree, setup and hold repair
+     - -20.2
+     - -0.16
+     - met at SS and FF (+15.2, +6.7 ps)
+     - not run
+     - not run
+     - 58.3% of the L
+     - ``cts_route_5.rst``
+   * - global route 3
+     - 8de2cad RTL, 6cb2d44 flow
+     - global route, slew, setup and hold repair
+     - -29.2
+     - -0.24
+     - -23.9 ps at SS, -41.4 ps at FF (51 endpoints)
+     - 0
+     - not run
+     - 58.8% of the L
+     - ``cts_route_5.rst``
+   * - detailed route 2
+     - 8de2cad RTL, 6cb2d44 flow
+     - detailed route (22 passes, 3 h 9 min on ten threads), threshold ECO, fill, GDS, LEF
+     - see ``signoff.rst``
+     -
+     - see ``signoff.rst``
+     - 0 (global)
+     - 0 router violations
+     - see ``signoff.rst``
+     - ``cts_route_5.rst``, ``signoff.rst``

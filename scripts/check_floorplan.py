@@ -58,9 +58,20 @@ for inst in block.getInsts():
     if inst.isPlaced() and overlaps(inst.getBBox(), notch):
         fail(f"{inst.getName()} lies in the notch")
 for net in block.getNets():
+    # a routed wire is judged by the points of its paths, which the decoder
+    # gives (the binding returns its bounding box in a form Python can't read)
     wire = net.getWire()
-    if wire is not None and wire.getBBox() is not None and overlaps(wire.getBBox(), notch):
-        fail(f"net {net.getName()} is routed in the notch")
+    if wire is not None:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x, y = decoder.getPoint()[:2]
+                if notch.xMin() < x < notch.xMax() and notch.yMin() < y < notch.yMax():
+                    fail(f"net {net.getName()} is routed in the notch")
+                    break
+            opcode = decoder.next()
     for swire in net.getSWires():
         for shape in swire.getWires():
             if overlaps(shape, notch):
