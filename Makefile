@@ -32,13 +32,31 @@ signoff: signoff-run checks
 signoff-run: final
 	signoff run signoff/mud.toml -j $(SIGNOFF_CORES)
 
-checks: final
+# each check is a target of its own, so that make -k runs all of them and
+# names every one that fails
+CHECKS = check-scan check-xcheck check-ports check-utilization check-slvt check-ungated check-power
+.PHONY: $(CHECKS)
+checks: $(CHECKS)
+
+check-scan: final
 	scripts/scan_shift $(BUILD)/6_final.v
+
+check-xcheck:
 	scripts/xcheck
+
+check-ports: final
 	scripts/port_clocks $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+check-utilization: final
 	scripts/utilization $(BUILD)/6_final.odb $(FINAL_UTILIZATION)
+
+check-slvt: final
 	scripts/slvt_share $(BUILD)/6_final.v
+
+check-ungated: final
 	scripts/ungated_flops $(BUILD)/6_final.v
+
+check-power: final
 	scripts/power_ratio $(BUILD)/6_final.v $(BUILD)/6_final.spef
 
 ci-flow: place

@@ -295,6 +295,8 @@ stops with exit code 2 on a missing tool, file or cell model.
      - pass, 95 s
    * - after the third clock tree (74,059 cells, ``scan_en`` buffered)
      - pass, 122 s
+   * - final netlist of the rebuild (75,970 cells, routed)
+     - pass
    * - one SI swapped between chains 2 and 5
      - fail, each of the two reproduces the other's input
    * - one SI left open in chain 3

@@ -10,46 +10,55 @@ angles and a presence flag. It is hardened flat on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) as the level `mud`, with eight fakeram_256x128 macros, in an
 L-shaped outline around the slice's FFT.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The layout above is the placed database of the run in the table below (bank N
-top left, bank E bottom right, the FFT's notch in purple).
+The layout above is the routed final database of the run in the table below
+(bank N top left, bank E bottom right, the FFT's notch in purple).
 
-**Status: not signed off.** The design has a balanced clock tree with setup
-and hold repaired, and a global route with no overflow (setup -25.1 ps at SS,
-hold met). The first detailed route left the notch pins' nets open, because
-the pins were off their tracks and abutted the notch's obstruction. The
-floorplan stage is corrected. A rebuild from it reached global route with no
-overflow and setup -41.9 ps at SS, and a routing trial shows that the router
-does not yet converge (22,001 violations after its first pass, mostly on M2
-and M3). No final database, GDS or whole sign-off run exists yet.
+**Status: not signed off.** The full design has been built from the RTL to a
+routed, filled database, GDS and hand-off LEF, and a whole sign-off run of it
+in both modes and at the three corners ended `SIGNOFF FAIL` with 24 checks
+passed and four failed: `rtl`, `slack`, `clocks` and `electrical`. Every
+failing item is in `signoff/pending` with its figure. DRC, LVS, routing
+(no violation, open or short), grid, IR drop, power, placement, crossings,
+equivalence with the synthesized netlist, the bench, gate-level simulation,
+coverage and mutants pass. The timing misses come mostly from the clock tree:
+604 ps of mean insertion and a report branch that scales differently between
+corners leave setup -34.6 ps at SS and hold -30.5 ps at FF (func).
 
 The RTL is frozen at commit 8de2cad. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit.
 
 ## Targets and results
 
-Each figure comes from the run named beside it, whose record gives its commit. Every run is of the RTL of 8de2cad; the flow figures after placement are from the flows of a809cbe (clock tree 3, global route 1) and a2a8147 (the rebuild). This README was last written at the commit that follows ffdb2e4.
+Each figure comes from the run named beside it, whose record gives its
+commit. The sign-off figures are from the whole run on the RTL of 8de2cad
+with the flow of 1f997fd and the configuration of 1b12b5d
+(`runs/signoff.rst`); the shift-mode hold figures after the constraint change
+are from a run of the slack checks at the commit that lands with this README.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, func, SS | 1.000 ns, setup slack not negative | placed WNS +5.0 ps (ideal clocks); after the clock tree -14.0 ps; after global route -25.1 ps (propagated clocks, estimated parasitics); sign-off slack not run | `runs/place_4.rst`, `runs/cts_route_3.rst` |
-| hold, func, SS and FF | not negative | met after the clock tree (+15.1, +5.6 ps) and after global route (+10.2, +9.8 ps), 6,570 hold buffers | `runs/cts_route_3.rst` |
-| APB clock | 8.000 ns | no pclk path fails after global route; sign-off slack not run | `runs/cts_route_3.rst` |
-| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass in the early run | `make ci` |
-| port registers near the mean clock arrival | within 30 ps (the project's check) | worst +29.5 ps at SS (LTF inputs) after the clock tree, placement parasitics | `runs/cts_route_3.rst` |
-| latency | at most 2,400 cycles | 1,471 cycles (worst over the bench's runs) | sign-off `bench` |
-| function | bench, coverage 90%, mutants 26/30 and 14/20 | bench 16 of 16 items, coverage and mutants pass | sign-off `bench,coverage,mutants` |
-| SLVT share | at most 25% of cells | 15.0% at synthesis, 9.2% after global route (6,916 of 74,934) | `scripts/slvt_share`, `runs/cts_route_3.rst` |
-| idle power | at most 15% of full load | 2.8% on the synthesized netlist, 8.4% on the clock-tree netlist (estimates without parasitics) | `runs/power_synth.rst`, `runs/cts_route_3.rst` |
-| two-stream power | at most 65% of full load | 47.8% on the synthesized netlist, 50.9% on the clock-tree netlist (estimates) | `runs/power_synth.rst`, `runs/cts_route_3.rst` |
-| flops outside every clock gate | at most 200 | 36 | `runs/power_synth.rst` |
-| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 58.5% after global route | `runs/place_1.rst`, `runs/cts_route_3.rst` |
-| cells | 100,000 in the limits, about 50,000 planned | 65,589 at synthesis, 74,934 after global route (LANES = 8) | `runs/cts_route_3.rst` |
-| static IR drop | at most 3% per rail | not run | |
-| signals on M1 to M7, supply to M9 | | global route on M2 to M7; detailed route not finished | `runs/route_1.rst` |
-| DRC and LVS | no class beyond a stock block's | not run | |
-| scan | eight chains | eight chains of 1,289 and 1,290 flops, lockup latch on chain 7; the shift simulation passes on the netlist of the third clock tree | `doc/verification.rst` |
+| core clock, func, SS | 1.000 ns, setup slack not negative | -34.6 ps, 17 endpoints (sign-off); TT +112.3, FF +165.5 ps | `runs/signoff.rst` |
+| hold, func | not negative | -10.3 ps at SS, -21.6 at TT, -30.5 at FF (3, 9 and 33 endpoints) | `runs/signoff.rst` |
+| shift (10 ns tester clock) | setup and hold not negative | setup met; hold -5.1 ps at FF on 6 SI endpoints, met at SS and TT, after the D and ENA pins left shift timing (-453.9 ps before) | `runs/signoff.rst` |
+| APB clock | 8.000 ns | met | `runs/signoff.rst` |
+| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass | `runs/signoff.rst` |
+| port skew | 50 ps (sign-off), 30 ps (the project's check) | 146 ps at SS (`control.start_sampled`, 146 ps early); the project's check fails on 154 port registers | `runs/signoff.rst` |
+| latency | at most 2,400 cycles | 1,477 cycles (worst over the bench's runs) | `runs/signoff.rst` |
+| function | bench, coverage 90%, mutants | bench 16 of 16, lines 99.4%, branches 98.3%, mutants 86.7% (control 85.0%), gate-level bench 24 of 24 | `runs/signoff.rst` |
+| equivalence | netlists and RTL | final netlist equals the synthesized one; against the RTL 159 registers differ and 107 are unpaired, all outputs proved equal | `runs/signoff.rst` |
+| SLVT share | at most 25% of cells | 9.0% (6,863 of 75,970) | `runs/signoff.rst` |
+| idle power | at most 15% of full load | 7.5% on the final netlist with its SPEF | `runs/signoff.rst` |
+| two-stream power | at most 65% of full load | 50.5% on the final netlist with its SPEF | `runs/signoff.rst` |
+| flops outside every clock gate | at most 200 | 36 | `runs/signoff.rst` |
+| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 58.8% final | `runs/place_1.rst`, `runs/signoff.rst` |
+| outline | L around the FFT | 220.32 x 230.58 um bounding box, 50,801 um2; L area 38,101 um2 | `runs/signoff.rst` |
+| cells | 100,000 in the limits, about 50,000 planned | 65,581 at synthesis, 75,970 final (LANES = 8) | `runs/signoff.rst` |
+| static IR drop | at most 3% per rail | VDD 1.09%, VSS 1.15% | `runs/signoff.rst` |
+| signals on M1 to M7, supply to M9 | | signals on M2 to M7, 919,828 um; supply to M9 | `runs/signoff.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS 0 opens and 0 shorts, router 0 | `runs/signoff.rst` |
+| scan | eight chains | 1,290 x 2 and 1,289 x 6 flops, lockup latch on chain 7; shift simulation passes on the final netlist | `runs/signoff.rst` |
 
 
 ## What is closed and what is open
@@ -58,22 +67,25 @@ Closed:
 
 - the specification, the interface manual and the review table (`doc/`);
 - the bit-exact reference model and its 44 cases;
-- the full RTL at `LANES` = 8, frozen at 8de2cad, and the self-checking testbench, whose twelve runs pass with coverage and mutants;
+- the full RTL at `LANES` = 8, frozen at 8de2cad, and the self-checking testbench, whose twelve runs pass with coverage and mutants, also on the final netlist;
 - the four-state reset check (`scripts/xcheck`), the scan shift simulation (`scripts/scan_shift`) and the port-register clock check (`scripts/port_clocks`), each seen to fail on a bad input;
-- constraints for `func` and `shift`, and the flow through global placement on the L floorplan, with its floorplan check and sign-off's early run in CI;
-- a clock tree balanced to the mean register arrival, with setup and hold repaired, and a global route with no overflow;
-- the power ratios and the ungated-flop count on the synthesized netlist.
+- the flow from synthesis to a routed, filled database, GDS and hand-off LEF (`make final`), with the router converging to no violation;
+- a whole sign-off run in both modes with the failures pending, and the project's own checks on the final database;
+- DRC, LVS, IR drop, power and the power ratios on the final netlist with its SPEF.
 
-Open:
+Open (each failing sign-off item is in `signoff/pending`):
 
-- detailed routing: the router's first pass leaves about 22,000 violations on M2 and M3, so global routing needs less capacity on those layers and detailed placement a site of padding, then the ECO stage, the final database, GDS and hand-off LEF (`runs/route_1.rst`);
-- the clock-tree balancing does not settle on every placement: on the rebuild from the corrected floorplan it swings between 49 and 74 ps and leaves the report registers 116 ps early (`runs/cts_route_4.rst`);
-- `control.start_sampled` takes `trig_start` and launches eight gate enables that miss setup by 138 ps when it is clocked at the mean, which the port budget asks for; this needs an RTL change, with that report as its reason;
-- the whole sign-off run in both modes and the `signoff/pending` list, which needs that run;
-- setup at SS: global route leaves -25.1 ps on the `est_tready` budget into the estimate slots' clock gates; the ECO stage swaps those gates to SLVT but has not run;
-- IR drop, DRC and LVS, and the power ratios on the final netlist with extracted parasitics;
+- setup at SS (-34.6 ps) and hold in func at all corners (-30.5 ps at FF), mostly on the report registers;
+- port skew: `control.start_sampled` is clocked 146 ps early for its eight gate enables, and the report registers 57 ps late; the project's 30 ps check fails on 154 port registers;
+- clock slew at TT on 23 clock pins, slew on 913 scan-input pins at SS, 13 ports without a buffer;
+- hold in shift at FF on 6 scan links (-5.1 ps);
+- the `rtl` check leaves 159 registers differing and 107 unpaired, in register arrays that synthesis renames; a pairing failure is suspected, not shown;
+- the clock tree: 604 ps of mean insertion and branch make-ups that scale differently between corners cause most of the above (`runs/cts_route_5.rst`);
+- the ECO stage's threshold swaps made hold worse and were taken back, so it changes nothing yet; there is no hold ECO with incremental routing;
+- the detailed route takes 3 h 9 min on ten threads, so `make signoff` takes about 5 hours;
 - whether the integrator's router reaches a notch pin that stands 0.048 um back from the edge under the hand-off LEF's obstruction;
-- seven mutants of the current draw survive, none of which changes a port in a way the documents define (`doc/verification.rst`).
+- seven mutants of the current draw survive, none of which changes a port in a way the documents define (`doc/verification.rst`);
+- CI takes about 25 to 28 minutes, over the 20-minute aim.
 
 ## Use
 
@@ -88,7 +100,7 @@ Debian packages it uses.
 | `make ci` | the test command: model tests, four-state reset check, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan check, and sign-off's early run on the placed database |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement and scan stitch, under `build/mud/` |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed routes, and the ECO, fill, GDS and hand-off LEF |
-| `make signoff` | everything up to the final database, then the whole sign-off run and the project's own checks on it |
+| `make -k signoff` | everything up to the final database, then the whole sign-off run and each of the project's own checks on it (`-k` runs every check even after one fails) |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` from the reference model |
 | `signoff run signoff/mud.toml --only design,bench` | the testbench's twelve runs on the RTL |
 
