@@ -15,18 +15,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en is held high in shift, so every scan flop takes SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-# nothing is captured on a scan flop's D or a clock gate's ENA in shift: the
-# SDFH cell's state is SE ? SI : D and SE is the buffered scan_en, held at 1
-# above, and the ICG passes the clock while its SE (scan_en) is 1. The scan
-# shift check (scripts/scan_shift) simulates the final netlist with scan_en
-# high and the functional inputs low, and fails if any flop takes its D
-# (an unknown D reaches the chain). The timer still checks those pins,
-# because the Liberty checks are not conditioned on SE: without this, the
-# first whole sign-off run found 813 D and 25 ENA pins missing hold in
-# shift, all on functional paths, none on an SI.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
-
 set_load 5 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 

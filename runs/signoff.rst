@@ -12,8 +12,8 @@ wrote ``runs/signoff.csv``.
 
 Verdict: ``SIGNOFF FAIL mud (not signed off): 24 passed; failed: rtl, slack,
 clocks, electrical``. The failing items stand in ``signoff/pending`` with
-their figures, except the shift-mode hold items, which a constraint change
-after this run answers (see the last section).
+their figures; the shift-mode hold rows use this run's figures, under the
+constraint it ran with.
 
 .. image:: route.png
 
@@ -159,13 +159,20 @@ Own checks on the final database
    * - floorplan and hand-off LEF (``make final``)
      - pass: 704 pins, 36 obstructions, notch free
 
-Shift-mode hold after the constraint change
--------------------------------------------
+Shift-mode hold and a constraint tried after the run
+----------------------------------------------------
 
-After this run ``constraints/mud_shift.sdc`` gained false paths to the scan
-flops' D pins and the clock gates' ENA pins, with the reason in the file.
-A run of ``sdc,constrained,exceptions,slack`` on that constraint follows in
-the next section.
+False paths to every scan flop's D pin and every clock gate's ENA pin in
+``constraints/mud_shift.sdc`` were tried after this run, since nothing is
+captured there while ``scan_en`` is high. A run of
+``sdc,constrained,exceptions,slack`` on them left shift hold met at SS and
+TT and -5.1 ps at FF on six SI links (``capture.sample[17]`` to
+``combine.antenna[2].lane.high_i[1]``), but ``constrained`` then failed: the
+false paths also took away the only bound on the clk-pclk crossings in shift
+(835 paths from pclk to clk, 35 the other way). The constraint was taken out
+again, and the shift items stay pending with this run's figures. Hold-only
+false paths (``set_false_path -hold``) keep the setup bound and are the next
+try.
 
 What to try next
 ----------------

@@ -34,14 +34,14 @@ from a report, a review or a failing test, given in its commit.
 Each figure comes from the run named beside it, whose record gives its
 commit. The sign-off figures are from the whole run on the RTL of 8de2cad
 with the flow of 1f997fd and the configuration of 1b12b5d
-(`runs/signoff.rst`); the shift-mode hold figures after the constraint change
-are from a run of the slack checks at the commit that lands with this README.
+(`runs/signoff.rst`). This README was written at the commit that follows
+030f9fd.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, func, SS | 1.000 ns, setup slack not negative | -34.6 ps, 17 endpoints (sign-off); TT +112.3, FF +165.5 ps | `runs/signoff.rst` |
 | hold, func | not negative | -10.3 ps at SS, -21.6 at TT, -30.5 at FF (3, 9 and 33 endpoints) | `runs/signoff.rst` |
-| shift (10 ns tester clock) | setup and hold not negative | setup met; hold -5.1 ps at FF on 6 SI endpoints, met at SS and TT, after the D and ENA pins left shift timing (-453.9 ps before) | `runs/signoff.rst` |
+| shift (10 ns tester clock) | setup and hold not negative | setup met; hold -453.9 ps at SS, all on scan flops' D and clock gates' ENA pins, none on an SI | `runs/signoff.rst` |
 | APB clock | 8.000 ns | met | `runs/signoff.rst` |
 | port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass | `runs/signoff.rst` |
 | port skew | 50 ps (sign-off), 30 ps (the project's check) | 146 ps at SS (`control.start_sampled`, 146 ps early); the project's check fails on 154 port registers | `runs/signoff.rst` |
@@ -78,7 +78,7 @@ Open (each failing sign-off item is in `signoff/pending`):
 - setup at SS (-34.6 ps) and hold in func at all corners (-30.5 ps at FF), mostly on the report registers;
 - port skew: `control.start_sampled` is clocked 146 ps early for its eight gate enables, and the report registers 57 ps late; the project's 30 ps check fails on 154 port registers;
 - clock slew at TT on 23 clock pins, slew on 913 scan-input pins at SS, 13 ports without a buffer;
-- hold in shift at FF on 6 scan links (-5.1 ps);
+- hold in shift: -453.9 ps at SS on 838 endpoints, all on D and ENA pins that nothing captures while `scan_en` is high; false paths to them cleared it but unbounded the clk-pclk crossings in shift, so hold-only false paths are the next try;
 - the `rtl` check leaves 159 registers differing and 107 unpaired, in register arrays that synthesis renames; a pairing failure is suspected, not shown;
 - the clock tree: 604 ps of mean insertion and branch make-ups that scale differently between corners cause most of the above (`runs/cts_route_5.rst`);
 - the ECO stage's threshold swaps made hold worse and were taken back, so it changes nothing yet; there is no hold ECO with incremental routing;
