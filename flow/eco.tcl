@@ -66,6 +66,75 @@ foreach net [$block getNets] {
 }
 lap load
 
+# hold by threshold swaps
+# a cell swapped to a slower threshold keeps its layout and pins, so its wires
+# stay and no net is routed again, where a hold buffer costs a detailed route
+# that visits the whole die (47 minutes for the first pass of four buffers on
+# the routed database of the fourth detailed route). the register that
+# launches the shortest path to an endpoint inside the margin is swapped,
+# when it has a slower twin and keeps 40 ps of setup at SS on its outputs.
+# L goes to R and SL to L, one step a round. the swaps come before the
+# incremental global route starts, whose watch on changed cells dropped the
+# wires of all 20 nets on the four registers swapped in a run after it.
+proc slower_twin {master} {
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} { return $twin }
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} { return $twin }
+  return ""
+}
+proc worst_setup_out {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set hold_swaps 0
+foreach round {1 2 3 4} {
+  set swapped_now 0
+  set seen {}
+  # the launching registers are named before any swap, since a swap makes
+  # the paths found before it invalid. the path's points are not used: asking
+  # for them crashed OpenSTA in the first run of this stage.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 500 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    lappend candidates [list [get_full_name [get_cells -of_objects $start]]]
+  }
+  foreach names $candidates {
+    foreach name $names {
+      if {[dict exists $seen $name]} break
+      set inst [get_cells $name]
+      set twin [slower_twin [get_property $inst ref_name]]
+      if {$twin eq "" || [get_lib_cells -quiet */$twin] eq ""} continue
+      if {[worst_setup_out $inst] < 40} continue
+      dict set seen $name 1
+      [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $twin]
+      incr swapped_now
+      break
+    }
+  }
+  incr hold_swaps $swapped_now
+  puts "hold swap round $round: $swapped_now cells"
+  if {!$swapped_now} break
+}
+puts "hold swaps $hold_swaps"
+set bare 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} { incr bare }
+}
+puts "nets without wires after the swaps: $bare"
+# the swaps are made outside the resizer, whose parasitics state they upset
+# (EST-0104 in the next repair), so the estimate and the extracted wires,
+# which the swaps leave as they were, are loaded again
+if {$hold_swaps} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_2_route.spef
+  }
+}
+
 # repairs
 # only sizing, threshold swaps and buffers: a pin swap or a clone would
 # change the logic between routed pins, and buffer removal would take out
@@ -316,7 +385,7 @@ write_figures $build/reports/5_3_summary.txt
 
 set report [open $build/reports/5_3_eco.txt w]
 puts $report "cells resized $resized"
-puts $report "cells swapped to another threshold $swapped"
+puts $report "cells swapped to another threshold $swapped, of which $hold_swaps for hold"
 puts $report "buffers added $buffers"
 puts $report "nets rerouted $rerouted"
 puts $report "router restarts after DRT-1231 $retries"

@@ -141,6 +141,53 @@ router verdict exists yet.
    * - extraction, SPEF written and read, reports
      - 184 s (run without a detailed route)
 
+On the fourth detailed route
+----------------------------
+
+The stage ran on the routed database of ``route_4.rst`` (twelve-thread
+route, SPEF of ``eco_extract.tcl``), with ten threads for its router. Before
+any repair, func setup was +19.1 ps at SS and hold +6.7 ps at SS and +1.4 ps
+at FF, so only the 5 ps hold margin asked for work. The hold repair put in
+four HB buffers on scan links (``combine.antenna[6].symbol[0].slot[3]`` QN
+to ``combine.antenna[5].symbol[0].slot[11]`` SI, +1.4 ps, is the worst), and
+the eight nets they split went to the router, which then ran its first
+iteration over the whole die again: 47 minutes on ten threads for that
+pass, ending with 922 markers (730 M2 and 189 M1 spacing) although no other
+wire had changed, and 20% of its second pass in the next 11 minutes. The run
+was stopped there (the log is kept outside the repository), since the second
+pass alone would have taken about as long again.
+
+The stage now first swaps the register that launches each path inside the
+margin to its slower threshold twin (L to R, SL to L) while it keeps 40 ps of
+setup at SS. A swap keeps the cell's layout, so no wire changes and no route
+is needed. Three attempts failed on the way: asking OpenSTA for a path's
+points after a ``replace_cell`` crashed it (signal 11 in ``PathExpanded``),
+so only the startpoints are taken, all before the first swap; the resizer's
+next repair stopped with ``EST-0104 inconsistent parasitics state``, so the
+estimate and the SPEF are loaded again after the swaps; and with the swaps
+made after ``global_route -start_incremental`` the 20 nets of the four
+swapped registers lost their wires and went to the router (with
+``replace_cell`` and with the database's ``swapMaster`` alike), so the
+swaps now come before the incremental global route starts, and the stage
+counts the nets without wires right after them. On the same
+database::
+
+   hold swap round 1: 4 cells
+   hold swap round 2: 0 cells
+   hold swaps 4
+   nets without wires after the swaps: 0
+   [INFO RSZ-0033] No hold violations found.
+   delay cell round 1: 0 endpoints
+   slew violations: 0 before the repairs, 0 after
+   cells resized 0, swapped to another threshold 4, buffers added 0
+   nets to route: 0, of which 0 had their wires destroyed here
+   eco: nothing changed, so no detailed route
+
+Hold at FF rose from +1.4 to +5.3 ps and setup was unchanged; no buffer was
+added, and the stage wrote its database without a detailed route. A change
+that does need new cells still costs a route of the whole die, which stays
+the weakness of this stage.
+
 Checks of the stage
 -------------------
 
@@ -164,8 +211,8 @@ no parasitics:
 Not checked
 -----------
 
-Nothing of the ECO has been routed to the end, so the router's violations
-and the extracted slack are still open. The router-violation check, the hold
+No ECO with new cells has been routed to the end, so the router's violations
+after such a change are still open. The router-violation check, the hold
 guard before routing and the DRT-1231 restart were never seen to act. Partial opens are not judged
 by the stage: the disconnected flag that extraction sets marked 53,414 of
 77,384 nets in the run without a route, though sign-off's LVS found no open

@@ -210,3 +210,13 @@ given where the run reached the stage that measures them.
      - 57.3% of the L
      - ``route_3.rst``
 
+   * - detailed route 4
+     - ca625a6 synthesis, b3677b9 flow, 45ac9c4 route stage
+     - detailed route, 18 passes, 2 h 5 min on twelve threads
+     - +19.1 (extracted)
+     - 0.0
+     - met at SS and FF (+6.7, +1.4 ps, extracted)
+     - 0
+     - 0 router markers
+     - 57.3% of the L
+     - ``route_4.rst``
