@@ -159,3 +159,31 @@ and no top with the real FFT has been built. The top was not put through
 DRC. The shift constraint was being changed in the working tree during the run
 (hold false paths to the flops' D and the clock gates' ENA pins), and the
 hand-off ``mud_shift.sdc`` of this run holds that change.
+
+Views of the rebuilt design
+---------------------------
+
+``make handoff`` was run again on the final database of the whole run in
+``signoff_2.rst`` (flow of 56b7b3e), beside that run on four threads. Every
+view was read back::
+
+   readback: mud_ff with 714 pins and 1023 arc sets
+   readback: mud_ss with 714 pins and 1023 arc sets
+   readback: mud_top links the model and times 2 paths through it
+   readback: mud.v with 73181 instances and 702 ports
+   readback: mud_ss.spef and mud_func.sdc, setup slack at SS 19.1 ps
+   readback: mud_shift.sdc
+   read_gds: build/mud/handoff/mud.gds, top cell mud, 164 cells, 220.320 x 230.580 um
+   check_lef: build/mud/handoff/mud.lef, 704 pins, 1222 obstructions, 0 failures
+   abutment: 259 ltf nets to the fft stand-in, 443 ports on the die edge
+   check_routes: 702 nets, 702 routed, 0 open, 0 violations
+
+The setup slack of the hand-off netlist, SPEF and function SDC at SS is
+sign-off's +19.1 ps, and the LEF was unchanged by the trial (its checksum
+held). The models against flat timing (``reports/compare.txt``): setup at SS
+within 3.2 ps on all 21 ports compared (``apb_sel`` +3.2, ``rpt_ready``
++2.4); hold at FF within 4.4 ps on the inputs, while on the outputs the
+models give 8.8 to 41.5 ps more hold slack than the flat block
+(``est_tvalid`` +41.5, ``ltf_tready`` +34.7), so the models are optimistic
+for output hold at FF by up to 41.5 ps, which the integration notes' section
+on the timing models has to state.

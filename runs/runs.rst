@@ -220,3 +220,13 @@ given where the run reached the stage that measures them.
      - 0 router markers
      - 57.3% of the L
      - ``route_4.rst``
+   * - ECO 1 and whole sign-off run 2
+     - ca625a6 synthesis, b3677b9 flow, 56b7b3e ECO stage
+     - ECO (four threshold swaps, no route), final, GDS, whole sign-off run
+     - +19.1 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+5.3 ps at FF)
+     - 0
+     - 0 router, 0 DRC, LVS pass
+     - 57.3% of the L
+     - ``eco.rst``, ``signoff_2.rst``

@@ -12,25 +12,23 @@ L-shaped outline around the slice's FFT.
 
 ![routed layout](runs/route.png)
 
-The layout above is the routed final database of the run in the table below
-(bank N top left, bank E bottom right, the FFT's notch in purple).
+The layout above is the routed final database of the whole sign-off run in
+the table below (bank N top left, bank E bottom right, the FFT's notch in
+purple).
 
-**Status: not signed off.** The last whole sign-off run is of the routed
-database of the RTL of 8de2cad with the flow of 1f997fd: `SIGNOFF FAIL` with
-24 checks passed and `rtl`, `slack`, `clocks` and `electrical` failed
-(`runs/signoff.rst`). Every failing item is in `signoff/pending` with its
-figure. DRC, LVS, routing (no violation, open or short), grid, IR drop, power,
-placement, crossings, equivalence with the synthesized netlist, the bench,
-gate-level simulation, coverage and mutants passed in that run.
-
-Since then the synthesis keeps the RTL's register names, the clock tree,
-port buffers, slew repair, the shift constraint and the ECO stage have been
-reworked, and a fault in the scan stitch was found and fixed: its chains ran
-across the die, which doubled the wire length and made the detailed route
-slow (`runs/route_3.rst`). The rebuilt design meets setup and hold at global
-route (setup +0.2 ps at SS, hold +10.0 ps at FF, no overflow, 590,781 um of
-wire against 1,081,753). Its detailed route had not ended when these figures
-were written, so no sign-off run of the rebuilt design exists yet.
+**Status: not signed off.** The last whole sign-off run is of the rebuilt
+design (synthesis of ca625a6 from the RTL of 8de2cad, flow of b3677b9, ECO
+stage of 56b7b3e): `SIGNOFF FAIL` with 24 checks passed and `rtl`, `slack`,
+`clocks` and `electrical` failed (`runs/signoff_2.rst`). Of its 16 failed
+items, 14 were pending rows of the earlier run under which nothing failed
+any more, and were removed. The one open figure is clock slew at TT:
+68.4 ps on 4 of 10,298 clock pins against 60 ps, in both modes, and it is in
+`signoff/pending`. Setup and hold are met in both modes at SS, TT and FF
+(setup +19.1 ps at SS, hold +5.3 ps at FF), every register pairs with the
+RTL, port skew and every electrical limit are met, and DRC, LVS, routing,
+IR drop, power, equivalence, the bench, gate-level simulation, coverage and
+mutants pass. Of the project's own checks, the port-register clock check
+fails by 0.3 ps on 6 LTF input registers.
 
 The RTL is frozen at commit 8de2cad. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit.
@@ -39,33 +37,36 @@ from a report, a review or a failing test, given in its commit.
 
 Each figure comes from the run named beside it, whose record gives its
 commit. The sign-off figures are from the whole run described above
-(`runs/signoff.rst`); the stage figures of the rebuild are from the flow of
-b3677b9 on the netlist of ca625a6. This README was written at the commit
-that follows the run record of the third detailed route.
+(`runs/signoff_2.rst`), on the database that the committed flow built stage by
+stage (each stage redone when its inputs' content changed), not from one
+rebuild on an empty build folder. This README was written at the commit that
+follows that run's record.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, func, SS | 1.000 ns, setup slack not negative | sign-off: -34.6 ps, 17 endpoints; TT +112.3, FF +165.5 ps. Rebuild at global route: +0.2 ps | `runs/signoff.rst`, `runs/route_3.rst` |
-| hold, func | not negative | sign-off: -10.3 ps at SS, -21.6 at TT, -30.5 at FF. Rebuild at global route: +17.6 ps at SS, +10.0 ps at FF | `runs/signoff.rst`, `runs/route_3.rst` |
-| shift (10 ns tester clock) | setup and hold not negative | setup met; hold met at SS and TT and -5.1 ps at FF on 6 SI links, with the hold-only exceptions to D and ENA pins (slack run on the signed-off database) | `runs/signoff.rst`, `signoff/pending` |
-| APB clock | 8.000 ns | met | `runs/signoff.rst` |
-| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass, also with the new shift constraint | `runs/signoff.rst` |
-| clock insertion and skew | about 400 ps mean at SS, port registers within 50 ps | sign-off: 604 ps mean, port skew 146 ps. Rebuild at the tree stage: 501 ps mean, port registers from 482 to 533 ps | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| latency | at most 2,400 cycles | 1,477 cycles at LANES = 8 (worst over the bench's runs); 2,605 with a four-lane schedule | `runs/signoff.rst`, `runs/lanes.rst` |
-| function | bench, coverage 90%, mutants | bench 16 of 16, lines 99.4%, branches 98.3%, mutants 28 of 30 and 17 of 20 (control) caught; gating rules on the RTL in CI | `runs/signoff.rst`, `doc/verification.rst` |
-| equivalence | netlists and RTL | final netlist equals the synthesized one; the rtl check pairs every register on the netlist of ca625a6 (registers had lost their names in the signed-off one) | `runs/signoff.rst`, `runs/rtl_pairing.rst` |
-| SLVT share | at most 25% of cells | 9.0% (6,863 of 75,970) signed off; 6.2% (4,534 of 73,173) at global route of the rebuild | `runs/signoff.rst`, `runs/route_3.rst` |
-| idle power | at most 15% of full load | 7.5% on the final netlist with its SPEF | `runs/signoff.rst` |
-| two-stream power | at most 65% of full load | 50.5% on the final netlist with its SPEF | `runs/signoff.rst` |
-| flops outside every clock gate | at most 200 | 36 | `runs/signoff.rst` |
-| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 58.8% final | `runs/place_1.rst`, `runs/signoff.rst` |
-| outline | L around the FFT, at most 50,802 um2 | 220.32 x 230.58 um bounding box, 50,801 um2; L area 38,101 um2 | `runs/signoff.rst` |
-| cells | 100,000 in the limits; planned size measured | 65,531 at synthesis (LANES = 8), 75,970 final signed off | `runs/lanes.rst`, `runs/signoff.rst` |
-| static IR drop | at most 3% per rail | VDD 1.09%, VSS 1.15% | `runs/signoff.rst` |
-| signals on M1 to M7, supply to M9 | | signals on M2 to M7, 919,828 um; supply to M9 | `runs/signoff.rst` |
-| DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS 0 opens and 0 shorts, router 0 | `runs/signoff.rst` |
-| scan | eight chains | 1,290 x 2 and 1,289 x 6 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff.rst`, `doc/verification.rst` |
-| hand-off | views read back, abutment with the FFT | `make handoff` writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
+| core clock, func | 1.000 ns, setup slack not negative | +19.1 ps at SS, +132.1 at TT, +187.9 at FF | `runs/signoff_2.rst` |
+| hold, func | not negative | +6.7 ps at SS, +5.6 at TT, +5.3 at FF | `runs/signoff_2.rst` |
+| shift (10 ns tester clock) | setup and hold not negative | setup +478.1 ps at SS; hold +6.7 at SS, +5.3 at FF, with the hold-only exceptions to D and ENA pins | `runs/signoff_2.rst` |
+| APB clock | 8.000 ns | met | `runs/signoff_2.rst` |
+| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass | `runs/signoff_2.rst` |
+| clock insertion and skew | about 400 ps mean at SS, port registers within 50 ps | 437 ps mean at SS (333 TT, 274 FF), skew 119 ps; port registers within 30.3 ps of the mean (sign-off passes; the specification's own 30 ps check fails by 0.3 ps on 6 LTF input registers) | `runs/signoff_2.rst` |
+| clock slew | 60 ps (ASAP7) | 68.4 ps at TT on 4 of 10,298 clock pins (open); met at SS and FF | `runs/signoff_2.rst`, `signoff/pending` |
+| latency | at most 2,400 cycles | 1,477 cycles at LANES = 8 (worst over the bench's runs); 2,605 with a four-lane schedule | `runs/signoff_2.rst`, `runs/lanes.rst` |
+| function | bench, coverage 90%, mutants | bench 16 of 16, lines 99.4%, branches 98.3%, mutants 93.3% and 85.0% (control) caught; gating rules on the RTL in CI | `runs/signoff_2.rst`, `doc/verification.rst` |
+| equivalence | netlists and RTL | final netlist equals the synthesized one; the rtl check pairs every register | `runs/signoff_2.rst`, `runs/rtl_pairing.rst` |
+| SLVT share | at most 25% of cells | 6.2% (4,534 of 73,173) | `runs/signoff_2.rst` |
+| idle power | at most 15% of full load | 6.9% on the final netlist with its SPEF | `runs/signoff_2.rst` |
+| two-stream power | at most 65% of full load | 50.4% on the final netlist with its SPEF | `runs/signoff_2.rst` |
+| flops outside every clock gate | at most 200 | 36 | `runs/signoff_2.rst` |
+| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 57.3% final | `runs/place_1.rst`, `runs/signoff_2.rst` |
+| outline | L around the FFT, at most 50,802 um2 | 220.32 x 230.58 um bounding box, 50,801 um2; L area 38,101 um2 | `runs/signoff_2.rst` |
+| cells | 100,000 in the limits; planned size measured | 65,531 at synthesis (LANES = 8), 73,173 placed | `runs/lanes.rst`, `runs/signoff_2.rst` |
+| static IR drop | at most 3% per rail | 1.15% (8.07 mV) | `runs/signoff_2.rst` |
+| signals on M1 to M7, supply to M9 | | signals on M2 to M7, 459,788 um; supply to M9 | `runs/signoff_2.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, router 0 | `runs/signoff_2.rst` |
+| detailed route | | 0 markers after 18 passes, 2 h 5 min on twelve threads | `runs/route_4.rst` |
+| scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_2.rst`, `doc/verification.rst` |
+| hand-off | views read back, abutment with the FFT | `make handoff` on the final database writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 
 ## What is closed and what is open
 
@@ -78,19 +79,22 @@ Closed:
 - the four-state reset check, the scan shift simulation (now with random D, ENA and inputs during shift) and the port-register clock check, each seen to fail on a bad input;
 - synthesis that keeps the RTL's register names, so that the rtl check pairs every register;
 - hold-only exceptions in shift, each with its reason, that keep the clk-pclk crossings bounded, with the functional inputs held at 0 in that mode;
-- the hand-off views, the committed notch pin order and the abutment trial (`make handoff`);
-- a whole sign-off run of the earlier routed design, with its failures pending.
+- a whole sign-off run of the rebuilt design (`runs/signoff_2.rst`): setup and hold in both modes at every corner, port skew, electrical limits, rtl pairing, DRC, LVS, IR drop, power and the function checks all pass;
+- the detailed route of the rebuilt design: no marker after 2 h 5 min on twelve threads, with the markers of its passes placed by region and cell family (`runs/route_4.rst`);
+- the ECO stage on the routed database: hold inside its 5 ps margin mended by threshold swaps that keep every wire, so no route was needed (`runs/eco.rst`);
+- the hand-off views of the rebuilt final database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`).
 
 Open (each failing sign-off item is in `signoff/pending`):
 
-- the rebuilt design's detailed route, ECO, final stage and whole sign-off run; every sign-off figure above is still that of the earlier database;
-- the ECO stage repairs setup and hold on the routed database (trial: setup +0.1 ps at SS, hold -13.3 ps at FF on estimates), but its detailed route has not been run to the end (`runs/eco.rst`);
-- the clock tree keeps the builder's delay chains below the datapath gate, so insertion is 501 ps at the tree stage against the aim of about 400 ps (`runs/clock_tree.rst`);
-- clock slew at TT on 23 clock pins, slew on scan-input pins at SS, and ports without a buffer, each addressed in the flow and not yet measured by a whole run;
-- the detailed route of the rebuilt design: with short scan chains its first pass fell from 22,213 to 15,037 markers and from 43 to 36 minutes, and the rest lie on M2 and M3 where cell pins are reached; the route had not ended when this was written (`runs/route_3.rst`);
+- clock slew at TT: 68.4 ps on 4 capture registers behind one leaf buffer whose net spans both banks (limit 60 ps); the fix is in the tree (a cluster limit or a buffer per bank) and needs a new tree and route;
+- the specification's own port-register check (30 ps): 6 LTF input registers at 30.3 ps from the mean at SS; sign-off's port skew passes;
+- clock insertion is 437 ps at SS against the aim of about 400 ps; the tree keeps the builder's delay chains below the datapath gate (`runs/clock_tree.rst`);
+- an ECO that adds cells still costs a detailed route over the whole die (47 minutes for the first pass of four buffers), so only threshold swaps are cheap (`runs/eco.rst`);
+- the detailed route spends 93 of its 125 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
-- CI took 25 minutes in a rehearsal on a clean clone beside a detailed route, over the 20-minute aim; synthesis and timing-driven placement are its longest part;
-- release 1.0 waits for a signed-off database.
+- CI took 25 minutes in a rehearsal on a clean clone beside a detailed route, over the 20-minute aim; synthesis (ABC alone about 3 minutes) and timing-driven placement (about 13 minutes) are its longest part;
+- `make signoff` and `make handoff` have not been run from a clean checkout on an empty build folder; the figures above come from a build made stage by stage;
+- release 1.0 is not made: it waits for a signed-off database, and `signoff run --release` has not been run.
 
 ## Use
 
