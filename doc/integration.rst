@@ -302,9 +302,9 @@ south and north edges). The straps stop 1.0 um short of the notch edges.
 The specification's static IR-drop limit of 3% a rail is this block's own
 share, from its straps to its cells. Drops add in a hierarchy, so the top's
 drop from its bumps down to these straps is budgeted by the integrator on top
-of it. Sign-off measured 1.09% on VDD and 1.15% on VSS with the supply fed at
-the M9 straps (whole sign-off run). The same run gave 51.69 mW at TT on the
-workload, of which 37.70 mW is the macros'.
+of it. Sign-off measured at most 1.15% (8.07 mV) with the supply fed at the
+M9 straps (run record: Whole sign-off run of the rebuilt design). The same
+run gave 49.88 mW at TT on the workload, of which 37.68 mW is the macros'.
 
 Clocks
 ------
@@ -316,7 +316,7 @@ BUFx12f_ASAP7_75t_L, and the branches behind the clock gates are moved towards
 the mean arrival at the registers, which is where the port budgets count
 from.
 
-.. list-table:: Clock insertion in ps (run record: Hand-off views and abutment trial)
+.. list-table:: Clock insertion in ps (run record: Hand-off views and abutment trial, views of the rebuilt design)
    :header-rows: 1
 
    * - Clock
@@ -327,28 +327,28 @@ from.
      - Mean, BUFx2 at the pin
    * - ``clk``
      - SS
-     - 382.0
-     - 627.2
-     - 539.1
-     - 604.3
+     - 332.6
+     - 468.9
+     - 423.2
+     - 437.2
    * - ``clk``
      - FF
-     - 234.2
-     - 413.0
-     - 336.2
-     - 359.9
+     - 212.1
+     - 295.9
+     - 267.5
+     - 274.1
    * - ``pclk``
      - SS
-     - 106.6
-     - 120.5
-     - 113.6
-     - 152.9
+     - 114.1
+     - 125.0
+     - 119.9
+     - 133.5
    * - ``pclk``
      - FF
-     - 63.4
-     - 71.5
-     - 67.6
-     - 84.0
+     - 70.9
+     - 77.5
+     - 74.1
+     - 80.5
 
 The earliest and latest are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge at the clock pin, over every
@@ -357,16 +357,16 @@ registers, midway between early and late arrival with the 5% derates. The
 models count from an ideal edge at the pin, and the top's own clock driver
 adds its delay into the pin's load (17.8 fF on ``clk`` and 8.6 fF on ``pclk``
 at SS). The block's constraints assume BUFx2_ASAP7_75t_R there, which is the
-last column and the figure of the whole sign-off run.
+last column and the figure of the whole sign-off run of the rebuilt design.
 
 The port budgets count from the mean arrival, so the top's tree is balanced
 against it: a register of the FFT or of the host that exchanges data with
 ``mud`` should see the same clock edge at the time the block's mean register
 does. The port registers are not all at the mean. In the whole sign-off run
-they lay up to 146 ps from it at SS, 115 ps at TT and 98 ps at FF, against
-sign-off's limit of 50 ps. ``control.start_sampled`` is clocked 146 ps early
-at SS so that its eight gate enables meet setup, and the report registers
-57 ps late. Every arc of the models carries the insertion of the registers
+of the rebuilt design they lay within 30.3 ps of it at SS (the LTF input
+registers up to 30.3 ps late, the report outputs up to 23.2 ps early), within
+sign-off's limit of 50 ps; the specification's own check of 30 ps fails on
+six LTF input registers by 0.3 ps. Every arc of the models carries the insertion of the registers
 behind its pin, so the models, not the mean, are the reference for timing the
 top.
 
@@ -415,8 +415,8 @@ Scan
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by placement. Chains 0 to 6 hold ``clk`` flops only. Chain 7 holds
 ``clk`` flops, then the DLLx1 lockup latch ``scan_lockup``, then every
-``pclk`` flop, and ends beside the APB bridge. The chains hold 1,290 flops
-twice and 1,289 six times (whole sign-off run). The flops are SDFH cells,
+``pclk`` flop, and ends beside the APB bridge. Chain 0 holds 1,288 flops and
+the others 1,287 each (whole sign-off run of the rebuilt design). The flops are SDFH cells,
 which have only QN, so the data is inverted at every flop of a chain.
 
 In shift ``scan_en`` is high, both clocks run at 10 ns from one tester clock,
@@ -458,7 +458,7 @@ The models leave out:
   which lie inside the block;
 * the earliest clock-to-output paths, so that output hold is optimistic.
 
-.. list-table:: Models against the flat block, slack in ps (run record: Hand-off views and abutment trial)
+.. list-table:: Models against the flat block, slack in ps (run record: Hand-off views and abutment trial, views of the rebuilt design)
    :header-rows: 1
 
    * - Port
@@ -469,182 +469,177 @@ The models leave out:
      - model
      - difference
    * - ``ltf_tdata[0]``
-     - 1311.7
-     - 1312.9
-     - 1.2
-     - -257.2
-     - -261.3
-     - -4.1
+     - 1176.7
+     - 1177.8
+     - 1.1
+     - -194.3
+     - -193.4
+     - 0.9
    * - ``ltf_tdata[127]``
-     - 1291.7
-     - 1313.6
-     - 21.9
-     - -244.5
-     - -252.0
-     - -7.5
+     - 1128.4
+     - 1127.9
+     - -0.5
+     - -160.5
+     - -159.3
+     - 1.2
    * - ``ltf_tdata[128]``
-     - 1270.8
-     - 1265.4
-     - -5.4
-     - -250.0
-     - -252.1
-     - -2.1
+     - 1145.5
+     - 1144.6
+     - -0.9
+     - -168.8
+     - -167.4
+     - 1.4
    * - ``ltf_tdata[255]``
-     - 1242.5
-     - 1241.9
-     - -0.6
-     - -248.0
-     - -251.0
-     - -3.0
+     - 1170.6
+     - 1169.7
+     - -0.9
+     - -182.3
+     - -180.9
+     - 1.4
    * - ``ltf_tvalid``
-     - 1059.2
-     - 1061.7
-     - 2.5
-     - -267.9
-     - -270.4
-     - -2.5
+     - 962.7
+     - 963.1
+     - 0.4
+     - -206.7
+     - -205.4
+     - 1.3
    * - ``ltf_tlast``
-     - 1173.5
-     - 1174.0
-     - 0.5
-     - -216.1
-     - -219.9
-     - -3.8
+     - 1219.2
+     - 1218.3
+     - -0.9
+     - -196.5
+     - -195.2
+     - 1.3
    * - ``est_tready``
-     - 1219.9
-     - 1216.8
-     - -3.1
-     - -291.4
-     - -291.3
-     - 0.1
+     - 1055.5
+     - 1055.2
+     - -0.3
+     - -193.4
+     - -189.0
+     - 4.4
    * - ``rpt_ready``
-     - 1268.2
-     - 1266.4
-     - -1.8
-     - -322.3
-     - -321.3
-     - 1.0
-   * - ``apb_addr[0]``
-     - 8020.0
-     - 8015.3
-     - -4.7
-     - -45.8
-     - -43.4
+     - 1109.1
+     - 1111.5
      - 2.4
+     - -205.0
+     - -203.2
+     - 1.8
+   * - ``apb_addr[0]``
+     - 7970.7
+     - 7970.2
+     - -0.5
+     - -26.6
+     - -25.0
+     - 1.6
    * - ``apb_wdata[31]``
-     - 7917.6
-     - 7912.7
-     - -4.9
-     - -7.5
-     - -5.2
-     - 2.3
-   * - ``apb_sel``
-     - 7792.0
-     - 7798.3
-     - 6.3
-     - -29.2
-     - -27.5
+     - 7975.7
+     - 7974.9
+     - -0.8
+     - -28.3
+     - -26.6
      - 1.7
+   * - ``apb_sel``
+     - 7777.7
+     - 7780.9
+     - 3.2
+     - -41.3
+     - -41.1
+     - 0.2
    * - ``ltf_tready``
-     - 149.7
-     - 150.5
-     - 0.8
-     - 452.7
-     - 487.5
-     - 34.8
+     - 378.7
+     - 378.5
+     - -0.2
+     - 341.9
+     - 376.6
+     - 34.7
    * - ``est_tdata[0]``
-     - 263.6
-     - 235.4
-     - -28.2
-     - 403.9
-     - 439.8
-     - 35.9
+     - 445.4
+     - 444.8
+     - -0.6
+     - 317.0
+     - 334.8
+     - 17.8
    * - ``est_tdata[255]``
-     - 154.1
-     - 101.6
-     - -52.5
-     - 454.7
-     - 502.6
-     - 47.9
+     - 427.4
+     - 427.2
+     - -0.2
+     - 324.8
+     - 343.4
+     - 18.6
    * - ``est_tvalid``
-     - -35.1
-     - -39.2
-     - -4.1
-     - 457.7
-     - 565.4
-     - 107.7
+     - 341.8
+     - 340.7
+     - -1.1
+     - 343.3
+     - 384.8
+     - 41.5
    * - ``est_tuser[9]``
-     - 123.0
-     - 80.3
-     - -42.7
-     - 474.5
-     - 520.2
-     - 45.7
+     - 437.5
+     - 436.7
+     - -0.8
+     - 320.4
+     - 339.4
+     - 19.0
    * - ``rpt_data[22]``
-     - -25.4
-     - -71.6
-     - -46.2
-     - 541.5
-     - 588.1
-     - 46.6
-   * - ``rpt_valid``
-     - -11.6
-     - -13.3
-     - -1.7
-     - 527.0
-     - 559.4
-     - 32.4
-   * - ``rpt_last``
-     - 148.7
-     - 143.3
-     - -5.4
-     - 472.2
-     - 506.0
-     - 33.8
-   * - ``apb_rdata[0]``
-     - 7724.3
-     - 7700.6
-     - -23.7
-     - 133.8
-     - 152.0
+     - 369.1
+     - 367.6
+     - -1.5
+     - 351.3
+     - 369.5
      - 18.2
+   * - ``rpt_valid``
+     - 298.5
+     - 297.1
+     - -1.4
+     - 374.7
+     - 403.9
+     - 29.2
+   * - ``rpt_last``
+     - 361.3
+     - 360.6
+     - -0.7
+     - 354.7
+     - 376.7
+     - 22.0
+   * - ``apb_rdata[0]``
+     - 7755.2
+     - 7754.3
+     - -0.9
+     - 128.6
+     - 137.4
+     - 8.8
    * - ``apb_ready``
-     - 7675.6
-     - 7659.5
-     - -16.1
-     - 141.2
-     - 181.2
-     - 40.0
+     - 7666.2
+     - 7666.1
+     - -0.1
+     - 153.1
+     - 174.6
+     - 21.5
 
 Both views were timed in OpenSTA with the same plain budgets (delays of 0
 from the clock edge at the pin, BUFx2_ASAP7_75t_R at the inputs, 5 fF at the
 outputs, no derate or uncertainty), so the difference is the model's own.
 The hold slacks of the inputs are negative because a delay of 0 at the pin
-races the clock's insertion. Inputs agree within 7 ps, except
-``ltf_tdata[127]``, where the model is 21.9 ps optimistic for setup. Outputs
-are up to 52.5 ps pessimistic for setup, and up to 107.7 ps optimistic for
-hold, because the writer gives each clock-to-output arc the latest path to
-its pin. Hold at the top's registers that take ``mud``'s outputs is therefore
+races the clock's insertion. For setup at SS, every port agrees within
+3.2 ps (``apb_sel``). For hold at FF, the inputs agree within 4.4 ps
+(``est_tready``), and the outputs are up to 41.5 ps optimistic
+(``est_tvalid``), because the writer gives each clock-to-output arc the
+latest path to its pin. Hold at the top's registers that take ``mud``'s outputs is therefore
 timed flat, with the netlist, the SPEF and the block's SDC.
 
 What is not signed off
 ----------------------
 
-The design is not signed off. The whole sign-off run ended with rtl, slack,
-clocks and electrical failing, and each failing item stands in the list of
-open items with its figure (whole sign-off run). Those that concern the
-integrator:
-
-* setup at SS misses by 34.6 ps on internal paths and by 1.6 ps at
-  ``rpt_data[22]``, and hold in function misses by up to 30.5 ps at FF, on
-  paths from ``rpt_ready`` and the sequence number into the report
-  registers;
-* the port registers spread by up to 146 ps around the mean arrival at SS
-  (``control.start_sampled`` early, the report registers late), against
-  sign-off's limit of 50 ps;
-* 13 ports meet logic with no buffer between;
-* hold in shift misses on flops' D pins and clock gates' enables, which
-  nothing captures while ``scan_en`` is high.
+The design is not signed off. The whole sign-off run of the rebuilt design
+ended with one open figure, listed with its cause among the open items (run
+record: Whole sign-off run of the rebuilt design): clock slew at TT is
+68.4 ps on four capture registers behind one leaf buffer, against 60 ps. It
+lies inside the block, on registers that drive the SRAMs' enables and
+addresses. Setup and hold are
+met in both modes at SS, TT and FF, port skew and every electrical limit are
+met, and every port meets a buffer. The specification's own port-register
+check of 30 ps fails by 0.3 ps on six LTF input registers, which sign-off's
+50 ps accepts.
 
 The views are from that run's final database. The abutment trial routed the
 hand-off LEF beside a stand-in of the FFT, but no top has yet been built, and

@@ -405,8 +405,9 @@ The block is hardened flat: there is no partition and no timing model inside
 it, so the timing that sign-off reports for ``mud`` is its flat timing, from
 its own extraction of the routed database, one corner at a time. The flow's
 own figures (``reports/*_summary.txt``) load both corners in one session and
-may differ from sign-off's by a few ps. The results of each whole run are in
-``runs/signoff.rst``.
+may differ from sign-off's by a few ps. The results of the whole runs are in
+``runs/signoff.rst`` (the first routed design) and ``runs/signoff_2.rst``
+(the rebuilt design).
 
 Not checked
 -----------
