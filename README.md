@@ -118,7 +118,7 @@ Debian packages it uses.
 
 | Path | Contents |
 | --- | --- |
-| `doc/` | specification, interface manual, floorplan, model, verification, design review |
+| `doc/` | specification, interface manual, floorplan, model, verification, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog, top `mud` |
 | `tb/` | self-checking testbench and the four-state reset bench |
 | `model/` | bit-exact reference model, case generator and its tests |
