@@ -125,6 +125,6 @@ Debian packages it uses.
 | `tests/cases/` | cases written by the model (generated, see `doc/model.rst`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages, the notch pin order and the hand-off rules (`flow/handoff/`) |
-| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the LEF writer and the net length by kind |
+| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the LEF writer, the net length by kind and the router markers by region and cell family |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | run table and records |
