@@ -180,3 +180,20 @@ ICGx4_ASAP7_75t_R`` before):
        and macros); limits 15% and 65%
    * - floorplan and hand-off LEF (``make final``)
      - pass: 704 pins, 36 obstructions, notch free; scan links 3.3 um mean
+
+The failed checks again, with the new pending list
+--------------------------------------------------
+
+``signoff run signoff/mud.toml --only rtl,slack,clocks,electrical -j 8 --out
+build/signoff-pending`` on the same database, after the stale rows were
+taken out of ``signoff/pending`` and the clock slew rows rewritten::
+
+   PASS  electrical   13 of 13 items passed, 604 s
+   PASS  slack        36 of 36 items passed, 606 s
+   PASS  rtl          7 of 7 items passed, 663 s
+   OPEN  clocks       14 of 16 items passed, 1401 s
+   SIGNOFF PARTIAL mud (not signed off): 3 passed; open: clocks; ...
+
+So every failure of the whole run is now on the pending list, and the only
+open sign-off item is the clock slew at TT. A whole run with this list would
+end in SIGNOFF OPEN at best, which is not signed off; none was made.

@@ -23,7 +23,8 @@ stage of 56b7b3e): `SIGNOFF FAIL` with 24 checks passed and `rtl`, `slack`,
 items, 14 were pending rows of the earlier run under which nothing failed
 any more, and were removed. The one open figure is clock slew at TT:
 68.4 ps on 4 of 10,298 clock pins against 60 ps, in both modes, and it is in
-`signoff/pending`. Setup and hold are met in both modes at SS, TT and FF
+`signoff/pending`; a run of the four failed checks with the new list gives
+`rtl`, `slack` and `electrical` PASS and `clocks` OPEN. Setup and hold are met in both modes at SS, TT and FF
 (setup +19.1 ps at SS, hold +5.3 ps at FF), every register pairs with the
 RTL, port skew and every electrical limit are met, and DRC, LVS, routing,
 IR drop, power, equivalence, the bench, gate-level simulation, coverage and
