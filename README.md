@@ -93,7 +93,7 @@ Open (each failing sign-off item is in `signoff/pending`):
 - an ECO that adds cells still costs a detailed route over the whole die (47 minutes for the first pass of four buffers), so only threshold swaps are cheap (`runs/eco.rst`);
 - the detailed route spends 93 of its 125 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
-- CI took 25 minutes in a rehearsal on a clean clone beside a detailed route, over the 20-minute aim; synthesis (ABC alone about 3 minutes) and timing-driven placement (about 13 minutes) are its longest part;
+- CI took 25 minutes in a rehearsal on a clean clone beside a detailed route and 28 min 44 s in one on an idle machine at c30512d, over the 20-minute aim; synthesis (ABC alone about 3 minutes) and timing-driven placement (about 13 minutes) are its longest part;
 - `make signoff` and `make handoff` have not been run from a clean checkout on an empty build folder; the figures above come from a build made stage by stage;
 - release 1.0 is not made: it waits for a signed-off database, and `signoff run --release` has not been run.
 
