@@ -378,15 +378,19 @@ free site to the right of every cell it moves. The global-route stage draws
 the congestion map (``build/mud/5_1_congestion.png``), repairs slew, setup and
 hold on the global routes, and writes the congestion of each channel mouth to
 ``reports/5_1_mouths.txt``. Detailed routing starts only with no overflow and
-setup within 30 ps at SS; it runs on ten threads. The ECO stage extracts the
+setup within 30 ps at SS; it runs on twelve threads. The ECO stage extracts the
 routed wires into a SPEF in one session, and in another reads the routed
 database afresh (extraction drops the router's patches from the database in
-memory) and swaps cells on the paths that miss setup at SS to the SLVT
-flavour of the same cell, whose layout is the same, so that no wire moves.
-Clock gates, clock buffers and hold buffers keep their flavour, a cell
-through which hold has less than 15 ps keeps it too, and a pass of swaps
-that makes hold worse is taken back. Any change other than a flavour swap
-fails the stage. The final stage fills every row
+memory). It first swaps cells that keep their layout, so that no wire moves:
+the register that launches a path inside the hold margin goes to its slower
+threshold twin while it keeps 40 ps of setup at SS, and the clock buffer of a
+port register more than 29 ps after its clock's mean goes to its faster twin.
+Setup and hold repairs by sizing, threshold swaps and
+buffers follow, new and resized cells alone are legalised, and the nets they
+changed are routed again by an incremental global route and a detailed
+route. The stage fails on any other change to the netlist, on router
+violations, on a net left without a wire, or on hold worse than before at
+either corner. The final stage fills every row
 with plain fillers, writes the database, DEF, netlist and SPEF, and the GDS is
 streamed from the DEF with the cells as instances.
 

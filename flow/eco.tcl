@@ -42,6 +42,18 @@ set before [slacks]
 
 # netlist and placement before the eco
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the output pin or input port that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  return ""
+}
 set old_cells {}
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -120,6 +132,61 @@ foreach round {1 2 3 4} {
   if {!$swapped_now} break
 }
 puts "hold swaps $hold_swaps"
+
+# late port registers
+# the project holds each port register within 30 ps of its clock's mean
+# arrival, measured as the constraints' port budgets measure it. a clock
+# buffer that drives a register more than 29 ps late is swapped to the
+# faster threshold, one step, which keeps its layout and wires like the
+# hold swaps. in the whole sign-off run of the fourth detailed route six
+# LTF input registers on one leaf came 30.3 ps late at SS.
+proc faster_twin {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} { return $twin }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} { return $twin }
+  return ""
+}
+set port_limit 29.0
+set port_swaps 0
+set port_registers {}
+foreach patterns {ltf_* trig_* est_* rpt_* apb_* {scan_in[*] scan_out[*]}} {
+  set ports [get_ports $patterns]
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  set reached {}
+  if {[llength $inputs]} { lappend reached {*}[get_fanout -from $inputs -endpoints_only -flat] }
+  if {[llength $outputs]} { lappend reached {*}[get_fanin -to $outputs -startpoints_only -flat] }
+  foreach pin $reached {
+    if {[get_property $pin is_port]} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach clock {clk pclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set late_drivers {}
+  dict for {pin pin_arrivals} $pins {
+    set register [sta::get_full_name [$pin instance]]
+    if {![dict exists $port_registers $register]} continue
+    dict for {corner time} $pin_arrivals {
+      if {($time - [dict get $means $corner]) * 1e12 <= $port_limit} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set late_drivers [[$iterm getInst] getName] $register }
+      }
+    }
+  }
+  dict for {name register} $late_drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set twin [faster_twin $master]
+    if {![string match BUF* $master] || $twin eq ""} {
+      error "eco: $register is a late port register, and its clock driver $name ($master) has no faster twin"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr port_swaps
+    puts "late port register $register: its clock buffer $name goes from $master to $twin"
+  }
+}
+puts "clock buffers swapped for late port registers: $port_swaps"
 set bare 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} { incr bare }
@@ -128,7 +195,7 @@ puts "nets without wires after the swaps: $bare"
 # the swaps are made outside the resizer, whose parasitics state they upset
 # (EST-0104 in the next repair), so the estimate and the extracted wires,
 # which the swaps leave as they were, are loaded again
-if {$hold_swaps} {
+if {$hold_swaps || $port_swaps} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_2_route.spef
@@ -140,6 +207,7 @@ if {$hold_swaps} {
 # change the logic between routed pins, and buffer removal would take out
 # the hold buffers of earlier stages
 global_route -start_incremental
+
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 set slew_before [sta::max_slew_violation_count]
 repair_timing -setup {*}$moves
@@ -157,7 +225,6 @@ repair_timing -hold -hold_margin 5 {*}$moves
 # in front of each endpoint still inside the margin, one a round, while setup
 # at SS keeps 40 ps for it. it is placed at the pin, since a macro's origin
 # lies up to 40 um from its input pins.
-set dbu [$block getDbUnitsPerMicron]
 set delay_cells 0
 foreach round {1 2 3 4 5 6} {
   set ends {}
@@ -266,15 +333,6 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF|HB)} $master]} { error "eco: new cell [$inst getName] is a $master" }
   incr buffers
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
-  }
-  return ""
 }
 dict for {load driver} $old_drivers {
   if {[string first / $load] < 0} {
@@ -387,6 +445,7 @@ set report [open $build/reports/5_3_eco.txt w]
 puts $report "cells resized $resized"
 puts $report "cells swapped to another threshold $swapped, of which $hold_swaps for hold"
 puts $report "buffers added $buffers"
+puts $report "clock buffers swapped for late port registers $port_swaps"
 puts $report "nets rerouted $rerouted"
 puts $report "router restarts after DRT-1231 $retries"
 puts $report "router violations $violations"

@@ -188,6 +188,92 @@ added, and the stage wrote its database without a detailed route. A change
 that does need new cells still costs a route of the whole die, which stays
 the weakness of this stage.
 
+A clock repeater on the routed database
+--------------------------------------
+
+The whole sign-off run of ``signoff_2.rst`` left one open item: 68.4 ps of
+clock slew at TT (limit 60 ps) on the four ``capture.buffer_enable``
+registers, which the leaf ``clkbuf_2_2_0_capture.control_clk`` drives 83 um
+above it beside six registers below it. A trial of the stage, started at
+05:35 on the routed database of ``route_4.rst``, added two steps:
+
+- the clock buffer of a port register more than 29 ps from its clock's mean
+  went to its faster threshold twin; it found the leaf
+  ``clkbuf_2_2__f_capture.antenna[4].sample_clk`` (L to SL), which clocks the
+  six LTF input registers that the project's own port check had at 30.3 ps;
+- a register clock pin over 65 ps of slew at SS (73.9 ps on the four pins on
+  the extracted route) went, with the other misses of its net, to a
+  ``BUFx12f`` repeater halfway between the leaf and their centre. On the
+  estimate the four pins fell to 34.4 ps at SS, 24 ps later, and they keep
+  over 170 ps of setup and 35 ps of hold.
+
+Before the router the stage reported::
+
+   hold swaps 4
+   clock buffers swapped for late port registers: 1
+   clock net clknet_2_2_0_capture.control_clk: 4 register clock pins over 65.0 ps at SS go to repeater clock_repeater12651
+   cells resized 0, swapped to another threshold 5, buffers added 1
+   nets to route: 2, of which 1 had their wires destroyed here
+
+Two nets to route, and still the router visited the whole die. Figures
+read from the log while it ran (the log itself was overwritten by the next
+run of the stage):
+
+.. list-table:: ten router threads, peak 29.8 GB
+   :header-rows: 1
+
+   * - Pass
+     - Markers after it
+     - Time
+   * - 0
+     - 935
+     - 42 min 32 s
+   * - 1
+     - 919
+     - about 40 min
+   * - 2
+     - stopped at 40% by ``DRT-1231`` on ``accumulate.square_q[7][8]`` SI
+     - 7 min
+   * - 0, after the restart
+     - 1,854
+     - about 43 min
+   * - 1
+     - 1,838
+     - about 40 min
+   * - 2
+     - stopped at 70% by ``DRT-1231`` on ``combine.antenna[2].lane.low_q[2]`` SI
+     - about 13 min
+
+Each restart of the stage's ``DRT-1231`` loop starts the router again from
+its first pass, and the second start began from twice the markers of the
+first. The run was stopped at 09:03, after three hours and a half, as not
+converging within the session. Neither scan pin is on a net that the stage
+changed. So on this router a routed ECO that adds even one cell costs more
+than the full detailed route (2 h 5 min, 18 passes to no marker), and the
+repeater step was taken out of the stage again. The clock slew is to be
+mended in the tree itself (``flow/cts.tcl``) before a full route, and the
+port swap, which keeps every wire, stayed in the stage.
+
+The stage as committed, with the hold swaps and the port swap and without
+the repeater, then ran again on the same routed database (09:15, six
+threads, ``build/mud/reports/5_3_eco.txt``)::
+
+   cells swapped to another threshold 5, of which 4 for hold
+   clock buffers swapped for late port registers 1
+   buffers added 0
+   nets rerouted 0
+   router violations 0
+
+   slack (ps)            before  repaired    routed
+   setup SS worst          19.1      19.1      19.1
+   hold SS worst            6.7       6.7       6.7
+   setup FF worst         187.0     187.0     187.0
+   hold FF worst            1.4       5.3       5.3
+
+It took 8 min 23 s, with no detailed route. Its first attempt stopped after
+extraction on a name clash in the script (the arrivals of the port check
+overwrote the list of the stage's run times); the loop variable was renamed.
+
 Checks of the stage
 -------------------
 
@@ -212,8 +298,11 @@ Not checked
 -----------
 
 No ECO with new cells has been routed to the end, so the router's violations
-after such a change are still open. The router-violation check, the hold
-guard before routing and the DRT-1231 restart were never seen to act. Partial opens are not judged
+after such a change are still open. The DRT-1231 restart acted twice in the
+repeater trial, each time on a scan pin of a net that the stage had not
+changed; the router-violation check and the hold guard before routing were
+never seen to act. The port swap's stop on a late port register whose clock
+driver has no faster twin was never reached. Partial opens are not judged
 by the stage: the disconnected flag that extraction sets marked 53,414 of
 77,384 nets in the run without a route, though sign-off's LVS found no open
 in the same wires, so only nets without any wire are counted and the rest is
