@@ -230,3 +230,33 @@ given where the run reached the stage that measures them.
      - 0 router, 0 DRC, LVS pass
      - 57.3% of the L
      - ``eco.rst``, ``signoff_2.rst``
+   * - ECO 2, clock repeater trial
+     - ca625a6 synthesis, b3677b9 flow, ECO stage with a clock repeater (not committed in that form)
+     - ECO with one repeater and five threshold swaps; detailed route stopped after 3 h 28 min, two DRT-1231 restarts
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 919 and 1,838 router markers after pass 1 of each start
+     - 57.3% of the L
+     - ``eco.rst``
+   * - clock tree trial, long leaves
+     - ca625a6 synthesis, b3677b9 flow, ``flow/cts_long_leaves.tcl`` of 81a12c5 sourced by a copy of ``flow/cts.tcl``
+     - clock tree and global route in a folder of their own
+     - -0.3
+     - -0.0003
+     - met at SS and FF (+10.5, +10.0 ps)
+     - 0
+     - not run
+     - 57.4% of the L
+     - ``cts_slew.rst``
+   * - ECO 3 and whole sign-off run 3
+     - ca625a6 synthesis, b3677b9 flow, 81a12c5 ECO stage
+     - ECO (five threshold swaps, no route), final, GDS, whole sign-off run
+     - +19.1 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+5.3 ps at FF)
+     - 0
+     - 0 router, 0 DRC, LVS pass
+     - 57.3% of the L
+     - ``eco.rst``, ``signoff_3.rst``

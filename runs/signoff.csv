@@ -5,10 +5,10 @@ mud,core_area_um2,49832.1
 mud,die_area_um2,50801.4
 mud,excepted_endpoints,11978
 mud,exceptions,13
-mud,hold_slack_ns,0.005349
+mud,hold_slack_ns,0.004724
 mud,max_delays_ns,1
 mud,period_ns,1
-mud,power_mw,49.8766
+mud,power_mw,49.8771
 mud,setup_slack_ns,0.019093
 mud,synth_cells,65531
 mud,timed_endpoints,44314
