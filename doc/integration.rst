@@ -363,10 +363,12 @@ The port budgets count from the mean arrival, so the top's tree is balanced
 against it: a register of the FFT or of the host that exchanges data with
 ``mud`` should see the same clock edge at the time the block's mean register
 does. The port registers are not all at the mean. In the whole sign-off run
-of the rebuilt design they lay within 30.3 ps of it at SS (the LTF input
-registers up to 30.3 ps late, the report outputs up to 23.2 ps early), within
-sign-off's limit of 50 ps; the specification's own check of 30 ps fails on
-six LTF input registers by 0.3 ps. Every arc of the models carries the insertion of the registers
+after the port swap they lay within 28.9 ps of it at SS (the LTF input
+registers up to 28.9 ps late, the report outputs up to 23.2 ps early), within
+sign-off's limit of 50 ps and the specification's own check of 30 ps. The ECO
+stage swaps the leaf buffer of a port register more than 29 ps late to its
+faster twin; it did so for the leaf of six LTF input registers, which lay
+30.3 ps late before. Every arc of the models carries the insertion of the registers
 behind its pin, so the models, not the mean, are the reference for timing the
 top.
 
@@ -631,15 +633,15 @@ What is not signed off
 ----------------------
 
 The design is not signed off. The whole sign-off run of the rebuilt design
-ended with one open figure, listed with its cause among the open items (run
-record: Whole sign-off run of the rebuilt design): clock slew at TT is
+after the port swap ended in SIGNOFF OPEN with one open figure, listed with
+its cause among the open items (run record: Whole sign-off run of the rebuilt
+design, after the port swap): clock slew at TT is
 68.4 ps on four capture registers behind one leaf buffer, against 60 ps. It
 lies inside the block, on registers that drive the SRAMs' enables and
 addresses. Setup and hold are
 met in both modes at SS, TT and FF, port skew and every electrical limit are
 met, and every port meets a buffer. The specification's own port-register
-check of 30 ps fails by 0.3 ps on six LTF input registers, which sign-off's
-50 ps accepts.
+check of 30 ps passes.
 
 The views are from that run's final database. The abutment trial routed the
 hand-off LEF beside a stand-in of the FFT, but no top has yet been built, and

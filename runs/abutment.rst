@@ -187,3 +187,14 @@ models give 8.8 to 41.5 ps more hold slack than the flat block
 (``est_tvalid`` +41.5, ``ltf_tready`` +34.7), so the models are optimistic
 for output hold at FF by up to 41.5 ps, which the integration notes' section
 on the timing models has to state.
+
+After the port swap
+-------------------
+
+``make handoff`` ran again (09:56 to 10:14, beside the whole sign-off run)
+on the final database of the ECO stage of 81a12c5, whose only change is the
+faster twin of one clock leaf. Every view was written and read back (setup at
+SS on the hand-off SPEF and SDC +19.1 ps), the abutment trial routed 702 of
+702 nets with no violation, and ``reports/compare.txt`` gave the same
+figures as above to the tenth of a picosecond: setup at SS within 3.2 ps,
+output hold at FF optimistic by up to 41.5 ps (``est_tvalid``).
