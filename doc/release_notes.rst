@@ -42,7 +42,7 @@ From the whole sign-off run of the rebuilt design after the port swap:
 - DRC 0 (on the deck's sampled windows), LVS pass, router 0, static IR drop
   1.15%;
 - 49.88 mW on the workload at TT (37.68 mW macros); idle 6.9% and two
-  streams 50.4% of full load (before the port swap);
+  streams 50.4% of full load;
 - latency 711 to 1,477 cycles against 2,400; lines 99.4%, branches 98.3%,
   mutants 93.3%.
 

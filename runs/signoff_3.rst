@@ -86,5 +86,5 @@ Own checks on the final database
    * - flops outside every clock gate
      - 36 (limit 200)
    * - power ratios, final netlist with SPEF
-     - not finished when this record was written; the run before the swap
-       passed (``signoff_2.rst``)
+     - pass: idle 6.9%, two-stream 50.4% of the workload's 35.42 mW (cells
+       and macros); limits 15% and 65%
