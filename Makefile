@@ -29,8 +29,10 @@ final: route $(BUILD)/6_final.gds $(BUILD)/mud.lef
 FINAL_UTILIZATION = 62
 signoff: signoff-run checks
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-run: final
-	signoff run signoff/mud.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mud.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # each check is a target of its own, so that make -k runs all of them and
 # names every one that fails
