@@ -214,9 +214,20 @@ repair_timing -setup {*}$moves
 
 # hold at both corners
 # the macros' 50 ps of input hold is in their liberty, so 5 ps on top is
-# enough for the step from the estimates of new wires to their extraction
+# enough for the step from the estimates of new wires to their extraction.
+# the margin guards new wires only: on the extracted wires that the swaps
+# leave, a positive hold slack is final, and a buffer or delay cell for it
+# would start a detailed route over the whole die (in the clean rebuild of
+# 069d91e two hold buffers for endpoints at +3.8 ps had the router at 377
+# markers after 12 minutes of its first pass). so buffers and delay cells
+# are added only when hold is negative at SS or FF after the swaps.
+set after_swaps [slacks]
+set hold_negative [expr {[lindex $after_swaps 2] < 0 || [lindex $after_swaps 6] < 0}]
+puts "hold after the swaps, ps (worst at SS and FF): [lindex $after_swaps 2] [lindex $after_swaps 6]; buffers allowed: $hold_negative"
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 {*}$moves
+if {$hold_negative} {
+  repair_timing -hold -hold_margin 5 {*}$moves
+}
 
 # endpoints the hold repair leaves
 # the repair takes back a buffer when its driver's slew rises by a fifth,
@@ -226,7 +237,7 @@ repair_timing -hold -hold_margin 5 {*}$moves
 # at SS keeps 40 ps for it. it is placed at the pin, since a macro's origin
 # lies up to 40 um from its input pins.
 set delay_cells 0
-foreach round {1 2 3 4 5 6} {
+foreach round [expr {$hold_negative ? {1 2 3 4 5 6} : {}}] {
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 500 -endpoint_path_count 1] {
     lappend ends [get_full_name [get_property $path endpoint]]

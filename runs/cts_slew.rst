@@ -10,11 +10,14 @@ within a session (``eco.rst``), so the fix is tried in the tree itself.
 Step
 ----
 
-``flow/cts_long_leaves.tcl`` runs right after ``clock_tree_synthesis``: a
+The step runs right after ``clock_tree_synthesis``: a
 register clock pin more than 70 um from its leaf buffer goes, with the far
 pins within 40 um of it, to a ``BUFx12f`` repeater halfway between the leaf
 buffer and their centre. The gate tap moves of ``flow/cts.tcl`` come after
-it and see the repeater's delay. The flow does not source the file yet.
+it and see the repeater's delay. It was first written as a file of its own
+(``flow/cts_long_leaves.tcl`` of 81a12c5) and sourced by a copy of
+``flow/cts.tcl`` for the trial below; since 069d91e it is part of
+``flow/cts.tcl`` itself, with the same code.
 
 Trial
 -----
