@@ -145,7 +145,8 @@ $(eval $(call inputs,grt,$(BUILD)/4_1_cts.odb flow/corners.tcl flow/figures.tcl 
 $(eval $(call inputs,drt,$(BUILD)/5_1_grt.odb flow/corners.tcl flow/detail_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,spef,$(BUILD)/5_2_route.odb flow/corners.tcl flow/eco_extract.tcl))
 $(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/corners.tcl flow/figures.tcl flow/eco.tcl constraints/mud_func.sdc))
-$(eval $(call inputs,final,$(BUILD)/5_3_eco.odb flow/corners.tcl flow/figures.tcl flow/final.tcl constraints/mud_func.sdc))
+$(eval $(call inputs,patch,$(BUILD)/5_3_eco.odb flow/route_patch.tcl flow/route_patches.csv))
+$(eval $(call inputs,final,$(BUILD)/5_4_patch.odb flow/corners.tcl flow/figures.tcl flow/final.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,gds,$(BUILD)/6_final.def))
 $(eval $(call inputs,lef,$(BUILD)/6_final.odb scripts/write_lef scripts/check_floorplan.py))
 
@@ -202,6 +203,16 @@ $(BUILD)/5_2_route.spef: $(BUILD)/sums/spef
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	$(call stage,eco)
+
+# metal patches for markers that the router leaves, checked before and
+# after in two runs (flow/route_patch.tcl)
+$(BUILD)/5_4_patch.odb: $(BUILD)/sums/patch
+	@mkdir -p $(BUILD)/logs
+	rm -f $@ $(BUILD)/5_4_patch.new.odb
+	BUILD=$(BUILD) PATCH_STEP=apply $(OPENROAD) flow/route_patch.tcl > $(BUILD)/logs/route_patch.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/route_patch.log; exit 1)
+	BUILD=$(BUILD) PATCH_STEP=check $(OPENROAD) flow/route_patch.tcl > $(BUILD)/logs/route_patch_check.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/route_patch_check.log; exit 1)
 
 $(BUILD)/6_final.odb: $(BUILD)/sums/final
 	$(call stage,final)

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/figures.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_patch.odb
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc constraints/mud_func.sdc
