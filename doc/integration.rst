@@ -302,9 +302,10 @@ south and north edges). The straps stop 1.0 um short of the notch edges.
 The specification's static IR-drop limit of 3% a rail is this block's own
 share, from its straps to its cells. Drops add in a hierarchy, so the top's
 drop from its bumps down to these straps is budgeted by the integrator on top
-of it. Sign-off measured at most 1.15% (8.07 mV) with the supply fed at the
-M9 straps (run record: Whole sign-off run of the rebuilt design). The same
-run gave 49.88 mW at TT on the workload, of which 37.68 mW is the macros'.
+of it. Sign-off measured at most 1.16% (8.09 mV) with the supply fed at the
+M9 straps (run record: Whole sign-off runs of the clean rebuild, release
+run). The same run gave 49.85 mW at TT on the workload, of which 37.69 mW is
+the macros'.
 
 Clocks
 ------
@@ -316,7 +317,7 @@ BUFx12f_ASAP7_75t_L, and the branches behind the clock gates are moved towards
 the mean arrival at the registers, which is where the port budgets count
 from.
 
-.. list-table:: Clock insertion in ps (run record: Hand-off views and abutment trial, views of the rebuilt design)
+.. list-table:: Clock insertion in ps (run records: Hand-off views and abutment trial, views of the clean rebuild; Whole sign-off runs of the clean rebuild)
    :header-rows: 1
 
    * - Clock
@@ -327,48 +328,48 @@ from.
      - Mean, BUFx2 at the pin
    * - ``clk``
      - SS
-     - 332.6
-     - 468.9
-     - 423.2
-     - 437.2
+     - 330.3
+     - 492.6
+     - 426.5
+     - 440.5
    * - ``clk``
      - FF
-     - 212.1
-     - 295.9
-     - 267.5
-     - 274.1
+     - 210.7
+     - 323.6
+     - 270.4
+     - 276.9
    * - ``pclk``
      - SS
-     - 114.1
-     - 125.0
-     - 119.9
-     - 133.5
+     - 113.7
+     - 124.9
+     - 119.6
+     - 133.3
    * - ``pclk``
      - FF
-     - 70.9
-     - 77.5
-     - 74.1
-     - 80.5
+     - 70.7
+     - 77.3
+     - 73.9
+     - 80.4
 
 The earliest and latest are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge at the clock pin, over every
 register and SRAM, without on-chip variation. The means are taken over the
 registers, midway between early and late arrival with the 5% derates. The
 models count from an ideal edge at the pin, and the top's own clock driver
-adds its delay into the pin's load (17.8 fF on ``clk`` and 8.6 fF on ``pclk``
+adds its delay into the pin's load (2.42 fF on ``clk`` and 2.35 fF on ``pclk``
 at SS). The block's constraints assume BUFx2_ASAP7_75t_R there, which is the
-last column and the figure of the whole sign-off run of the rebuilt design.
+last column and the figure of the release run.
 
 The port budgets count from the mean arrival, so the top's tree is balanced
 against it: a register of the FFT or of the host that exchanges data with
 ``mud`` should see the same clock edge at the time the block's mean register
-does. The port registers are not all at the mean. In the whole sign-off run
-after the port swap they lay within 28.9 ps of it at SS (the LTF input
-registers up to 28.9 ps late, the report outputs up to 23.2 ps early), within
-sign-off's limit of 50 ps and the specification's own check of 30 ps. The ECO
-stage swaps the leaf buffer of a port register more than 29 ps late to its
-faster twin; it did so for the leaf of six LTF input registers, which lay
-30.3 ps late before. Every arc of the models carries the insertion of the registers
+does. The port registers are not all at the mean. In the release run they
+lay within 28.7 ps of it at SS (the LTF input registers up to 28.7 ps late,
+the estimate outputs up to 20.2 ps early), within sign-off's limit of 50 ps
+and the specification's own check of 30 ps. The ECO stage swaps the leaf
+buffer of a port register more than 29 ps late to its faster twin; in an
+earlier build it did so for the leaf of six LTF input registers, which lay
+30.3 ps late, and in the release build no leaf needed it. Every arc of the models carries the insertion of the registers
 behind its pin, so the models, not the mean, are the reference for timing the
 top.
 
@@ -418,7 +419,7 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by placement. Chains 0 to 6 hold ``clk`` flops only. Chain 7 holds
 ``clk`` flops, then the DLLx1 lockup latch ``scan_lockup``, then every
 ``pclk`` flop, and ends beside the APB bridge. Chain 0 holds 1,288 flops and
-the others 1,287 each (whole sign-off run of the rebuilt design). The flops are SDFH cells,
+the others 1,287 each (release run). The flops are SDFH cells,
 which have only QN, so the data is inverted at every flop of a chain.
 
 In shift ``scan_en`` is high, both clocks run at 10 ns from one tester clock,
@@ -460,7 +461,7 @@ The models leave out:
   which lie inside the block;
 * the earliest clock-to-output paths, so that output hold is optimistic.
 
-.. list-table:: Models against the flat block, slack in ps (run record: Hand-off views and abutment trial, views of the rebuilt design)
+.. list-table:: Models against the flat block, slack in ps (run record: Hand-off views and abutment trial, views of the clean rebuild)
    :header-rows: 1
 
    * - Port
@@ -471,152 +472,152 @@ The models leave out:
      - model
      - difference
    * - ``ltf_tdata[0]``
-     - 1176.7
-     - 1177.8
-     - 1.1
-     - -194.3
-     - -193.4
-     - 0.9
+     - 1185.6
+     - 1187.3
+     - 1.7
+     - -196.4
+     - -195.8
+     - 0.6
    * - ``ltf_tdata[127]``
-     - 1128.4
-     - 1127.9
-     - -0.5
-     - -160.5
-     - -159.3
+     - 1130.7
+     - 1130.1
+     - -0.6
+     - -160.2
+     - -159.0
      - 1.2
    * - ``ltf_tdata[128]``
-     - 1145.5
-     - 1144.6
+     - 1125.5
+     - 1124.6
      - -0.9
-     - -168.8
-     - -167.4
+     - -155.8
+     - -154.4
      - 1.4
    * - ``ltf_tdata[255]``
-     - 1170.6
-     - 1169.7
+     - 1158.6
+     - 1157.7
      - -0.9
-     - -182.3
-     - -180.9
+     - -174.9
+     - -173.5
      - 1.4
    * - ``ltf_tvalid``
-     - 962.7
-     - 963.1
+     - 960.6
+     - 961.0
      - 0.4
-     - -206.7
-     - -205.4
-     - 1.3
+     - -207.7
+     - -206.5
+     - 1.2
    * - ``ltf_tlast``
-     - 1219.2
-     - 1218.3
+     - 1219.7
+     - 1218.8
      - -0.9
-     - -196.5
-     - -195.2
+     - -198.2
+     - -196.9
      - 1.3
    * - ``est_tready``
-     - 1055.5
-     - 1055.2
+     - 1062.3
+     - 1062.0
      - -0.3
-     - -193.4
-     - -189.0
+     - -217.3
+     - -212.9
      - 4.4
    * - ``rpt_ready``
-     - 1109.1
-     - 1111.5
-     - 2.4
-     - -205.0
-     - -203.2
-     - 1.8
+     - 1102.5
+     - 1104.8
+     - 2.3
+     - -207.7
+     - -205.8
+     - 1.9
    * - ``apb_addr[0]``
      - 7970.7
-     - 7970.2
-     - -0.5
+     - 7970.1
+     - -0.6
      - -26.6
      - -25.0
      - 1.6
    * - ``apb_wdata[31]``
-     - 7975.7
-     - 7974.9
+     - 7975.4
+     - 7974.6
      - -0.8
-     - -28.3
-     - -26.6
+     - -28.1
+     - -26.4
      - 1.7
    * - ``apb_sel``
-     - 7777.7
-     - 7780.9
+     - 7777.8
+     - 7781.0
      - 3.2
-     - -41.3
-     - -41.1
+     - -41.0
+     - -40.8
      - 0.2
    * - ``ltf_tready``
-     - 378.7
-     - 378.5
-     - -0.2
-     - 341.9
-     - 376.6
-     - 34.7
-   * - ``est_tdata[0]``
-     - 445.4
-     - 444.8
-     - -0.6
-     - 317.0
-     - 334.8
-     - 17.8
-   * - ``est_tdata[255]``
-     - 427.4
-     - 427.2
-     - -0.2
-     - 324.8
-     - 343.4
-     - 18.6
-   * - ``est_tvalid``
-     - 341.8
-     - 340.7
-     - -1.1
-     - 343.3
-     - 384.8
-     - 41.5
-   * - ``est_tuser[9]``
-     - 437.5
-     - 436.7
-     - -0.8
-     - 320.4
-     - 339.4
-     - 19.0
-   * - ``rpt_data[22]``
-     - 369.1
-     - 367.6
-     - -1.5
-     - 351.3
-     - 369.5
-     - 18.2
-   * - ``rpt_valid``
-     - 298.5
-     - 297.1
-     - -1.4
-     - 374.7
-     - 403.9
-     - 29.2
-   * - ``rpt_last``
-     - 361.3
      - 360.6
-     - -0.7
-     - 354.7
-     - 376.7
-     - 22.0
+     - 359.5
+     - -1.1
+     - 365.6
+     - 390.1
+     - 24.5
+   * - ``est_tdata[0]``
+     - 441.1
+     - 440.5
+     - -0.6
+     - 319.1
+     - 337.0
+     - 17.9
+   * - ``est_tdata[255]``
+     - 418.3
+     - 418.3
+     - 0.0
+     - 329.4
+     - 348.2
+     - 18.8
+   * - ``est_tvalid``
+     - 304.1
+     - 303.1
+     - -1.0
+     - 344.2
+     - 413.8
+     - 69.6
+   * - ``est_tuser[9]``
+     - 432.1
+     - 431.3
+     - -0.8
+     - 323.4
+     - 342.6
+     - 19.2
+   * - ``rpt_data[22]``
+     - 372.0
+     - 370.6
+     - -1.4
+     - 350.7
+     - 370.2
+     - 19.5
+   * - ``rpt_valid``
+     - 261.1
+     - 259.9
+     - -1.2
+     - 371.4
+     - 434.0
+     - 62.6
+   * - ``rpt_last``
+     - 358.6
+     - 358.0
+     - -0.6
+     - 356.4
+     - 379.8
+     - 23.4
    * - ``apb_rdata[0]``
-     - 7755.2
-     - 7754.3
+     - 7755.7
+     - 7754.8
      - -0.9
-     - 128.6
-     - 137.4
+     - 128.2
+     - 137.0
      - 8.8
    * - ``apb_ready``
-     - 7666.2
-     - 7666.1
+     - 7666.5
+     - 7666.4
      - -0.1
-     - 153.1
+     - 152.6
      - 174.6
-     - 21.5
+     - 22.0
 
 Both views were timed in OpenSTA with the same plain budgets (delays of 0
 from the clock edge at the pin, BUFx2_ASAP7_75t_R at the inputs, 5 fF at the
@@ -624,25 +625,22 @@ outputs, no derate or uncertainty), so the difference is the model's own.
 The hold slacks of the inputs are negative because a delay of 0 at the pin
 races the clock's insertion. For setup at SS, every port agrees within
 3.2 ps (``apb_sel``). For hold at FF, the inputs agree within 4.4 ps
-(``est_tready``), and the outputs are up to 41.5 ps optimistic
+(``est_tready``), and the outputs are up to 69.6 ps optimistic
 (``est_tvalid``), because the writer gives each clock-to-output arc the
 latest path to its pin. Hold at the top's registers that take ``mud``'s outputs is therefore
 timed flat, with the netlist, the SPEF and the block's SDC.
 
-What is not signed off
-----------------------
+Sign-off
+--------
 
-The design is not signed off. The whole sign-off run of the rebuilt design
-after the port swap ended in SIGNOFF OPEN with one open figure, listed with
-its cause among the open items (run record: Whole sign-off run of the rebuilt
-design, after the port swap): clock slew at TT is
-68.4 ps on four capture registers behind one leaf buffer, against 60 ps. It
-lies inside the block, on registers that drive the SRAMs' enables and
-addresses. Setup and hold are
-met in both modes at SS, TT and FF, port skew and every electrical limit are
-met, and every port meets a buffer. The specification's own port-register
-check of 30 ps passes.
+The views are those of release 1.0. Its final database passed the whole
+sign-off run with the release bars, SIGNOFF PASS with nothing pending (run
+record: Whole sign-off runs of the clean rebuild). Setup and hold are met in
+both modes at SS, TT and FF, clock slew is 50.8 ps at TT against 60 ps, port
+skew and every electrical limit are met, and every port meets a buffer. The
+specification's own port-register check of 30 ps passes.
 
-The views are from that run's final database. The abutment trial routed the
-hand-off LEF beside a stand-in of the FFT, but no top has yet been built, and
-the supply connection was not routed in the trial.
+Not covered by it: the abutment trial routed the hand-off LEF beside a
+stand-in of the FFT, but no top has yet been built, and the supply
+connection was not routed in the trial. The models' output hold at FF is
+optimistic (see Timing models), and the SRAM views are typical only.

@@ -373,6 +373,9 @@ folder of the simulated copy and the logs.
      - fail in the run with ``pclk`` late, chain 7 one flop short
    * - scan enable of one ``ce_in`` gate tied low
      - fail, ``ce_in`` high during the shift
+   * - release netlist of the clean rebuild (73,366 cells placed, 10,297
+       SDFH), D, ENA and functional inputs random
+     - pass, chains of 1,288 and 1,287 x 7, 114 s of simulation
 
 Port-register clock check
 -------------------------
@@ -390,7 +393,8 @@ up to 126 ps late and the trigger samplers 392 ps early.
 Sign-off and the project's checks on the final database
 --------------------------------------------------------
 
-``make signoff`` builds every stage up to the final database, GDS and
+``make signoff`` builds every stage up to the final database (through the
+ECO and the route patch stage), GDS and
 hand-off LEF, runs ``signoff run signoff/mud.toml`` on them, and then the
 project's own checks: the scan shift check on ``6_final.v``, the four-state
 reset check, the port-register clock check on ``6_final.odb`` with
@@ -406,8 +410,9 @@ it, so the timing that sign-off reports for ``mud`` is its flat timing, from
 its own extraction of the routed database, one corner at a time. The flow's
 own figures (``reports/*_summary.txt``) load both corners in one session and
 may differ from sign-off's by a few ps. The results of the whole runs are in
-``runs/signoff.rst`` (the first routed design) and ``runs/signoff_2.rst``
-(the rebuilt design).
+``runs/signoff.rst`` (the first routed design), ``runs/signoff_2.rst`` and
+``runs/signoff_3.rst`` (the rebuilt design) and ``runs/signoff_4.rst`` (the
+clean rebuild and the release run).
 
 Not checked
 -----------

@@ -198,3 +198,32 @@ SS on the hand-off SPEF and SDC +19.1 ps), the abutment trial routed 702 of
 702 nets with no violation, and ``reports/compare.txt`` gave the same
 figures as above to the tenth of a picosecond: setup at SS within 3.2 ps,
 output hold at FF optimistic by up to 41.5 ps (``est_tvalid``).
+
+Views of the clean rebuild
+--------------------------
+
+``make handoff`` ran on the patched final database of ``signoff_4.rst``
+(route patch and final stage of 02505ef) in the clean clone, from 16:06
+to 16:23, beside the release run. Every view was written and read
+back::
+
+   readback: mud_ff with 714 pins and 1023 arc sets
+   readback: mud_ss with 714 pins and 1023 arc sets
+   readback: mud_top links the model and times 2 paths through it
+   readback: mud.v with 73374 instances and 702 ports
+   readback: mud_ss.spef and mud_func.sdc, setup slack at SS 8.9 ps
+   readback: mud_shift.sdc
+   read_gds: build/mud/handoff/mud.gds, top cell mud, 162 cells, 220.320 x 230.580 um
+   check_lef: build/mud/handoff/mud.lef, 704 pins, 1222 obstructions, 0 failures
+   abutment: 259 ltf nets to the fft stand-in, 443 ports on the die edge
+   check_routes: 702 nets, 702 routed, 0 open, 0 violations
+
+The LEF's checksum held through the trial. The models against flat timing
+(``reports/compare.txt``): setup at SS within 3.2 ps on all 21 ports
+(``apb_sel`` +3.2, ``rpt_ready`` +2.3); hold at FF within 4.4 ps on the
+inputs (``est_tready``); on the outputs the models give 8.8 to 69.6 ps more
+hold slack than the flat block (``est_tvalid`` +69.6, ``rpt_valid`` +62.6,
+the rest up to 24.5), so they are optimistic for output hold at FF by up to
+69.6 ps, against 41.5 ps for the database before the long-leaf repeaters.
+The models' mean register arrival of ``clk`` is 426.5 ps at SS and 270.4 ps
+at FF from an ideal edge at the pin.

@@ -95,3 +95,16 @@ detailed-route stage asks for, so the trial may go on to a full detailed
 route. That route, the ECO, the final stage and a whole sign-off run are
 not yet made: they take about three hours and a half, more than this session
 had left when the trial ended.
+
+Routed result
+-------------
+
+The clean rebuild of ``route_5.rst`` ran the step inside the flow's clock
+tree stage, routed, and went through the ECO and the final stage. The whole
+sign-off run on that database (``signoff_4.rst``, run 4) measured the worst
+register clock-pin slew at TT at 50.8 ps on
+``multiply.product_iq[7][3]$_DFF_P_/CLK``, with none of 10,298 pins over
+60 ps, in both modes (68.4 ps on ``capture.buffer_enable[2]`` before). The
+routed figure is near the 51 ps that the scaling above estimated. The
+clock's mean register arrival at SS is 440 ps (437 ps before), skew 139 ps
+(119 before), and port skew 28.7 ps at SS.

@@ -260,3 +260,33 @@ given where the run reached the stage that measures them.
      - 0 router, 0 DRC, LVS pass
      - 57.3% of the L
      - ``eco.rst``, ``signoff_3.rst``
+   * - clean rebuild, detailed route 5
+     - 069d91e, empty build folder, clean clone
+     - synthesis to detailed route, 18 passes, 1 h 38 min on twelve threads
+     - +15.6 (extracted)
+     - 0.0
+     - -2.3 ps at SS, -4.3 ps at FF before the ECO (extracted)
+     - 0
+     - 0 router markers
+     - 57.4% of the L
+     - ``route_5.rst``
+   * - ECO 4 and whole sign-off run 4
+     - 069d91e to the route, a6092be ECO stage
+     - ECO (twelve threshold swaps, no buffer, no route), final, GDS, whole sign-off run
+     - +9.0 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+3.8 ps at FF)
+     - 0
+     - 0 router, 1 routing marker in sign-off (corner spacing on M2), 0 DRC, LVS pass
+     - 57.4% of the L
+     - ``route_5.rst``, ``signoff_4.rst``
+   * - route patch and release run
+     - 069d91e to the route, a6092be ECO stage, 02505ef route patch and final
+     - route patch (one M2 rectangle), final, GDS, whole sign-off run with ``--release``: SIGNOFF PASS
+     - +9.0 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+3.8 ps at FF)
+     - 0
+     - 0 router, 0 routing, 0 DRC, LVS pass
+     - 57.4% of the L
+     - ``route_5.rst``, ``signoff_4.rst``

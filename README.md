@@ -12,24 +12,27 @@ L-shaped outline around the slice's FFT.
 
 ![routed layout](runs/route.png)
 
-The layout above is the routed final database of the whole sign-off run in
-the table below (bank N top left, bank E bottom right, the FFT's notch in
-purple).
+The layout above is the routed final database of release 1.0 (bank N top
+left, bank E bottom right, the FFT's notch in purple).
 
-**Status: not signed off.** The last whole sign-off run is of the rebuilt
-design (synthesis of ca625a6 from the RTL of 8de2cad, flow of b3677b9 to the
-detailed route, ECO stage of 81a12c5): `SIGNOFF OPEN`, every check passed but
-`clocks`, whose two failed items are pending (`runs/signoff_3.rst`). The one
-open figure is clock slew at TT: 68.4 ps on 4 of 10,298 clock pins against
-60 ps, in both modes. A repeater for those pins added by the ECO stage could
-not be routed within a session (`runs/eco.rst`); the same fix in the clock
-tree (`flow/cts_long_leaves.tcl`) reaches global route with no overflow but
-is not yet routed or sourced by the flow (`runs/cts_slew.rst`). Setup and
-hold are met in both modes at SS, TT and FF (setup +19.1 ps at SS, hold
-+4.7 ps at FF), every register pairs with the RTL, port skew and every
-electrical limit are met, and DRC, LVS, routing, IR drop, power,
-equivalence, the bench, gate-level simulation, coverage and mutants pass.
-The project's own checks all pass on the same database.
+**Status: signed off, release 1.0.** `make -k signoff` rebuilt the design
+from a clean clone on an empty build folder. Its stages ran at the commits
+that changed them as the build went: synthesis to detailed route at
+069d91e, the ECO stage at a6092be, then the route patch and final stages at
+02505ef, after its whole sign-off run found one routing marker that the
+router had missed. `make` redoes a stage only when its inputs' content
+changes, so a build of 02505ef makes the same stages; one uninterrupted
+`make signoff` of 02505ef from an empty folder has not been run.
+`signoff run signoff/mud.toml --release` on the final database ended in
+`SIGNOFF PASS mud: 29 passed` with nothing pending (`runs/signoff_4.rst`).
+The release's design and flow are those of 02505ef; the commits after it
+hold records and documents. Setup and hold are met in
+both modes at SS, TT and FF (setup +9.0 ps at SS, hold +3.8 ps at FF),
+clock slew is 50.8 ps at TT against 60 ps, and routing, DRC, LVS, IR drop,
+power, equivalence, rtl pairing, the bench, gate-level simulation, coverage
+and mutants pass. The project's own checks all pass on the same database.
+What stays open is below: aims that are not sign-off limits, and weaknesses
+of the flow.
 
 The RTL is frozen at commit 8de2cad. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit.
@@ -37,65 +40,67 @@ from a report, a review or a failing test, given in its commit.
 ## Targets and results
 
 Each figure comes from the run named beside it, whose record gives its
-commit. The sign-off figures are from the whole run described above
-(`runs/signoff_3.rst`), on the database that the committed flow built stage by
-stage (each stage redone when its inputs' content changed), not from one
-rebuild on an empty build folder. This README was written at the commit that
-follows that run's record.
+commit. The sign-off figures are from the release run (`runs/signoff_4.rst`)
+on the database that `make -k signoff` and `make final` built on an empty
+build folder from a clean clone (design and flow of 02505ef). This README
+was written after that run, at the commit that records it.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, func | 1.000 ns, setup slack not negative | +19.1 ps at SS, +132.1 at TT, +186.8 at FF | `runs/signoff_3.rst` |
-| hold, func | not negative | +6.7 ps at SS, +5.6 at TT, +4.7 at FF | `runs/signoff_3.rst` |
-| shift (10 ns tester clock) | setup and hold not negative | setup +478.1 ps at SS; hold +6.7 at SS, +5.3 at FF, with the hold-only exceptions to D and ENA pins | `runs/signoff_3.rst` |
-| APB clock | 8.000 ns | met | `runs/signoff_3.rst` |
-| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass | `runs/signoff_3.rst` |
-| clock insertion and skew | about 400 ps mean at SS, port registers within 50 ps | 437 ps mean at SS (333 TT, 274 FF), skew 119 ps; port registers within 28.9 ps of the mean at SS (sign-off's port skew and the specification's own 30 ps check pass) | `runs/signoff_3.rst` |
-| clock slew | 60 ps (ASAP7) | 68.4 ps at TT on 4 of 10,298 clock pins (open); met at SS and FF | `runs/signoff_3.rst`, `signoff/pending` |
-| latency | at most 2,400 cycles | 1,477 cycles at LANES = 8 (worst over the bench's runs); 2,605 with a four-lane schedule | `runs/signoff_3.rst`, `runs/lanes.rst` |
-| function | bench, coverage 90%, mutants | bench 16 of 16, lines 99.4%, branches 98.3%, mutants 93.3% and 85.0% (control) caught; gating rules on the RTL in CI | `runs/signoff_3.rst`, `doc/verification.rst` |
-| equivalence | netlists and RTL | final netlist equals the synthesized one; the rtl check pairs every register | `runs/signoff_3.rst`, `runs/rtl_pairing.rst` |
-| SLVT share | at most 25% of cells | 6.2% (4,535 of 73,173) | `runs/signoff_3.rst` |
-| idle power | at most 15% of full load | 6.9% on the final netlist with its SPEF | `runs/signoff_3.rst` |
-| two-stream power | at most 65% of full load | 50.4% on the final netlist with its SPEF | `runs/signoff_3.rst` |
-| flops outside every clock gate | at most 200 | 36 | `runs/signoff_3.rst` |
-| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 57.3% final | `runs/place_1.rst`, `runs/signoff_3.rst` |
-| outline | L around the FFT, at most 50,802 um2 | 220.32 x 230.58 um bounding box, 50,801 um2; L area 38,101 um2 | `runs/signoff_3.rst` |
-| cells | 100,000 in the limits; planned size measured | 65,531 at synthesis (LANES = 8), 73,173 placed | `runs/lanes.rst`, `runs/signoff_3.rst` |
-| static IR drop | at most 3% per rail | 1.15% (8.07 mV) | `runs/signoff_3.rst` |
-| signals on M1 to M7, supply to M9 | | signals on M2 to M7, 459,788 um; supply to M9 | `runs/signoff_3.rst` |
-| DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, router 0 | `runs/signoff_3.rst` |
-| detailed route | | 0 markers after 18 passes, 2 h 5 min on twelve threads | `runs/route_4.rst` |
-| scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_3.rst`, `doc/verification.rst` |
-| hand-off | views read back, abutment with the FFT | `make handoff` on the final database writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
+| core clock, func | 1.000 ns, setup slack not negative | +9.0 ps at SS, +128.9 at TT, +186.7 at FF | `runs/signoff_4.rst` |
+| hold, func | not negative | +5.6 ps at SS, +7.6 at TT, +3.8 at FF | `runs/signoff_4.rst` |
+| shift (10 ns tester clock) | setup and hold not negative | setup +464.5 ps at SS; hold +5.6 at SS, +3.8 at FF, with the hold-only exceptions to D and ENA pins | `runs/signoff_4.rst` |
+| APB clock | 8.000 ns | met | `runs/signoff_4.rst` |
+| port budgets (LTF 350, sideband 450, estimates 500, report 550, APB 4,000 ps) | SDC no easier than the specification's | sign-off `sdc`, `constrained` and `exceptions` pass | `runs/signoff_4.rst` |
+| clock insertion and skew | about 400 ps mean at SS, port registers within 50 ps | 440.5 ps mean at SS (335.7 TT, 276.9 FF), skew 139.2 ps; port registers within 28.7 ps of the mean at SS (sign-off's port skew and the specification's own 30 ps check pass) | `runs/signoff_4.rst` |
+| clock slew | 60 ps (ASAP7) | 50.8 ps at TT, the worst corner, on 10,298 clock pins | `runs/signoff_4.rst`, `runs/cts_slew.rst` |
+| latency | at most 2,400 cycles | 1,477 cycles at LANES = 8 (worst over the bench's runs); 2,605 with a four-lane schedule | `runs/signoff_4.rst`, `runs/lanes.rst` |
+| function | bench, coverage 90%, mutants | bench 16 of 16, lines 99.4%, branches 98.3%, mutants 93.3% and 85.0% (control) caught; gating rules on the RTL in CI | `runs/signoff_4.rst`, `doc/verification.rst` |
+| equivalence | netlists and RTL | final netlist equals the synthesized one; the rtl check pairs every register | `runs/signoff_4.rst`, `runs/rtl_pairing.rst` |
+| SLVT share | at most 25% of cells | 6.2% (4,522 of 73,366) | `runs/signoff_4.rst` |
+| idle power | at most 15% of full load | 7.1% on the final netlist with its SPEF | `runs/signoff_4.rst` |
+| two-stream power | at most 65% of full load | 50.5% on the final netlist with its SPEF | `runs/signoff_4.rst` |
+| flops outside every clock gate | at most 200 | 36 | `runs/signoff_4.rst` |
+| starting utilization over the L | 52% | 51.9% at sizing, 54.1% after placement, 57.4% final | `runs/place_1.rst`, `runs/signoff_4.rst` |
+| outline | L around the FFT, at most 50,802 um2 | 220.32 x 230.58 um bounding box, 50,801 um2; L area 38,101 um2 | `runs/signoff_4.rst` |
+| cells | 100,000 in the limits; planned size measured | 65,531 at synthesis (LANES = 8), 73,366 placed | `runs/lanes.rst`, `runs/signoff_4.rst` |
+| static IR drop | at most 3% per rail | 1.16% (8.09 mV) | `runs/signoff_4.rst` |
+| signals on M1 to M7, supply to M9 | | signals on M2 to M7, 460,720 um; supply to M9 | `runs/signoff_4.rst` |
+| DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, routing 0 violations | `runs/signoff_4.rst` |
+| detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads; one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst` |
+| scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
+| hand-off | views read back, abutment with the FFT | `make handoff` on the release database writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement | `runs/route_5.rst` |
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification (with the measured size by unit), the interface manual (with the APB wait states and `apb_rdata` hold), the integration notes and the review table (`doc/`);
+- the specification (with the measured size by unit), the interface manual (with the APB wait states and `apb_rdata` hold), the integration notes, the release notes and the review table (`doc/`);
 - the bit-exact reference model and its 44 cases;
 - the full RTL at `LANES` = 8, frozen at 8de2cad; four lanes were measured and miss the latency bound;
 - the self-checking testbench, whose twelve runs pass with coverage and mutants, also on the final netlist;
-- the four-state reset check, the scan shift simulation (now with random D, ENA and inputs during shift) and the port-register clock check, each seen to fail on a bad input;
+- the four-state reset check, the scan shift simulation (with random D, ENA and inputs during shift) and the port-register clock check, each seen to fail on a bad input;
 - synthesis that keeps the RTL's register names, so that the rtl check pairs every register;
 - hold-only exceptions in shift, each with its reason, that keep the clk-pclk crossings bounded, with the functional inputs held at 0 in that mode;
-- a whole sign-off run of the rebuilt design (`runs/signoff_3.rst`): setup and hold in both modes at every corner, port skew, electrical limits, rtl pairing, DRC, LVS, IR drop, power and the function checks all pass; of the clock checks only slew at TT fails;
-- the detailed route of the rebuilt design: no marker after 2 h 5 min on twelve threads, with the markers of its passes placed by region and cell family (`runs/route_4.rst`);
-- the ECO stage on the routed database: hold inside its 5 ps margin mended by threshold swaps, and the late LTF input registers' leaf swapped to its faster twin, all keeping every wire, so no route was needed (`runs/eco.rst`);
-- the specification's own port-register check (30 ps): port registers within 28.9 ps of the mean at SS after that swap;
-- the hand-off views of the rebuilt final database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`).
+- clock slew: a repeater halfway to any register clock pin over 70 um from its leaf buffer, put in by the clock tree stage, brought the worst clock-pin slew at TT from 68.4 to 50.8 ps (`runs/cts_slew.rst`);
+- a full rebuild from a clean clone on an empty build folder with `make -k signoff`, through synthesis, placement, clock tree, routes, ECO, route patch, fill, GDS and LEF (`runs/route_5.rst`);
+- the ECO stage mends hold by threshold swaps and adds buffers only where hold is negative, so it routes nothing when swaps suffice;
+- the route patch stage, which mends a marker that the router leaves by one committed metal rectangle and checks the marker's box before and after (`flow/route_patch.tcl`, `runs/route_5.rst`);
+- sign-off: `SIGNOFF PASS` with `--release`, nothing pending (`runs/signoff_4.rst`);
+- the hand-off views of the release database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`);
+- release 1.0 (`doc/release_notes.rst`).
 
-Open (each failing sign-off item is in `signoff/pending`):
+Open (none of these is a sign-off item; `signoff/pending` is empty):
 
-- clock slew at TT: 68.4 ps on 4 capture registers behind one leaf buffer whose net spans both banks (limit 60 ps); a repeater step in the tree (`flow/cts_long_leaves.tcl`) cuts the worst estimated clock-pin slew by a quarter and keeps global route free of overflow, but needs a full detailed route, the ECO and a whole sign-off run (about 3.5 hours) before it can enter the flow (`runs/cts_slew.rst`);
-- clock insertion is 437 ps at SS against the aim of about 400 ps; the tree keeps the builder's delay chains below the datapath gate (`runs/clock_tree.rst`);
-- an ECO that adds cells cannot be routed within a session: one clock repeater on two nets sent the router over the whole die (935 markers after 43 minutes, 919 after the next pass) and twice into `DRT-1231` on untouched scan pins, each restart from the first pass; stopped after 3 h 28 min (`runs/eco.rst`). Only threshold swaps are cheap;
-- the detailed route spends 93 of its 125 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
+- clock insertion is 440.5 ps at SS against the aim of about 400 ps; the tree keeps the builder's delay chains below the datapath gate (`runs/clock_tree.rst`);
+- an ECO that adds cells cannot be routed within a session: the router then works over the whole die (two hold buffers in the clean rebuild: 377 markers 12 minutes into the first pass; one clock repeater earlier: stopped after 3 h 28 min, `runs/eco.rst`). Only threshold swaps and metal patches are cheap;
+- the route patch list belongs to one route: after a new detailed route its rows stop the stage unless the same markers come back, and a new marker needs a new row, found by a whole sign-off run;
+- the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
+- the timing models are optimistic for output hold at FF by up to 69.6 ps (`est_tvalid`), so the integration notes ask for output hold to be timed flat (`runs/abutment.rst`);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
-- CI took 25 minutes in a rehearsal on a clean clone beside a detailed route and 28 min 44 s in one on an idle machine at c30512d, over the 20-minute aim; synthesis (ABC alone about 3 minutes) and timing-driven placement (about 13 minutes) are its longest part;
-- `make signoff` and `make handoff` have not been run from a clean checkout on an empty build folder; the figures above come from a build made stage by stage;
-- release 1.0 is not made: it waits for a signed-off database, and `signoff run --release` has not been run.
+- CI: 19 min 27 s for `make ci` in the last rehearsal, at the 20-minute aim with little room; synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part;
+- `runs/signoff.csv` is the record of `runs/signoff_3.rst`; the release run's figures lie within its 2% (`runs/signoff_4.rst`).
 
 ## Use
 
@@ -109,7 +114,7 @@ Debian packages it uses.
 | --- | --- |
 | `make ci` | the test command: model tests, four-state reset check, clock gating rules on the RTL, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan check, and sign-off's early run on the placed database |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement and scan stitch, under `build/mud/` |
-| `make cts`, `make route`, `make final` | the clock tree, the global and detailed routes, and the ECO, fill, GDS and LEF |
+| `make cts`, `make route`, `make final` | the clock tree, the global and detailed routes, and the ECO, route patch, fill, GDS and LEF |
 | `make handoff` | the integrator's views from the final database, each read back, the models against flat timing, and the abutment trial |
 | `make -k signoff` | everything up to the final database, then the whole sign-off run and each of the project's own checks on it (`-k` runs every check even after one fails) |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` from the reference model |
@@ -125,7 +130,7 @@ Debian packages it uses.
 | `model/` | bit-exact reference model, case generator and its tests |
 | `tests/cases/` | cases written by the model (generated, see `doc/model.rst`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS synthesis settings, the project's own Tcl stages, the notch pin order and the hand-off rules (`flow/handoff/`) |
+| `flow/` | ORFS synthesis settings, the project's own Tcl stages, the route patch list, the notch pin order and the hand-off rules (`flow/handoff/`) |
 | `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the LEF writer, the net length by kind and the router markers by region and cell family |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | run table and records |
