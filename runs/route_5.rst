@@ -13,6 +13,10 @@ A CI rehearsal ran beside synthesis and placement: ``.ci/run`` on another
 clean clone of 069d91e with an empty HOME, from 12:16. It passed, with
 ``make ci`` taking 19 min 27 s (1,172 s with the package install); the
 function checks ended at 12:21:54 and the flow through placement at 12:35.
+A second rehearsal, on a clean clone of 02505ef (the route patch stage and
+its Makefile rule), ran from 16:39 beside the record run of
+``signoff_4.rst`` on twelve threads and passed, with ``make ci`` taking
+27 min 39 s (1,663 s in all) on the loaded machine.
 
 .. list-table:: stage times
    :header-rows: 1

@@ -1,15 +1,15 @@
 name,figure,value
 mud,bench_latency_cycles,1471
-mud,cell_area_um2,10606.2
+mud,cell_area_um2,10623
 mud,core_area_um2,49832.1
 mud,die_area_um2,50801.4
 mud,excepted_endpoints,11978
 mud,exceptions,13
-mud,hold_slack_ns,0.004724
+mud,hold_slack_ns,0.003791
 mud,max_delays_ns,1
 mud,period_ns,1
-mud,power_mw,49.8771
-mud,setup_slack_ns,0.019093
+mud,power_mw,49.8493
+mud,setup_slack_ns,0.008976
 mud,synth_cells,65531
 mud,timed_endpoints,44314
-mud,wire_length_um,459788
+mud,wire_length_um,460720

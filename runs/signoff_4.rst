@@ -32,8 +32,8 @@ close the one item that ``signoff_3.rst`` left open, and
 
 The run's ``--record`` wrote ``runs/signoff.csv`` in the clone, and that
 copy was lost when the clone's file was checked out again before the next
-run; ``report.json`` of the run was kept. The committed ``runs/signoff.csv``
-is still that of ``signoff_3.rst``.
+run; ``report.json`` of the run was kept. The record of the release
+database is that of the record run below.
 
 Figures of run 4, from its ``report.json``:
 
@@ -147,3 +147,17 @@ release run:
    * - power ratios, final netlist with SPEF
      - pass: idle 7.1%, two-stream 50.5% of the workload's 35.38 mW (cells
        and macros); limits 15% and 65%
+
+Record run
+----------
+
+``signoff run signoff/mud.toml -j 12 --record --out build/signoff/record``
+on the same database, from 16:39 to 17:08, beside a CI rehearsal, to write
+``runs/signoff.csv`` for the release database::
+
+   SIGNOFF PASS mud: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes the record. The figures
+written are those of the release run (setup 0.008976 ns, hold 0.003791 ns,
+wire 460,720 um, cell area 10,623 um2, power 49.8493 mW); the file is
+committed with this record, in place of that of ``signoff_3.rst``.

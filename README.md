@@ -70,7 +70,7 @@ was written after that run, at the commit that records it.
 | detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads; one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst` |
 | scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
 | hand-off | views read back, abutment with the FFT | `make handoff` on the release database writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
-| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement | `runs/route_5.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef) | `runs/route_5.rst` |
 
 ## What is closed and what is open
 
@@ -87,7 +87,7 @@ Closed:
 - a full rebuild from a clean clone on an empty build folder with `make -k signoff`, through synthesis, placement, clock tree, routes, ECO, route patch, fill, GDS and LEF (`runs/route_5.rst`);
 - the ECO stage mends hold by threshold swaps and adds buffers only where hold is negative, so it routes nothing when swaps suffice;
 - the route patch stage, which mends a marker that the router leaves by one committed metal rectangle and checks the marker's box before and after (`flow/route_patch.tcl`, `runs/route_5.rst`);
-- sign-off: `SIGNOFF PASS` with `--release`, nothing pending (`runs/signoff_4.rst`);
+- sign-off: `SIGNOFF PASS` with `--release`, nothing pending, and `runs/signoff.csv` recorded from the same database (`runs/signoff_4.rst`);
 - the hand-off views of the release database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`);
 - release 1.0 (`doc/release_notes.rst`).
 
@@ -99,8 +99,7 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
 - the timing models are optimistic for output hold at FF by up to 69.6 ps (`est_tvalid`), so the integration notes ask for output hold to be timed flat (`runs/abutment.rst`);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
-- CI: 19 min 27 s for `make ci` in the last rehearsal, at the 20-minute aim with little room; synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part;
-- `runs/signoff.csv` is the record of `runs/signoff_3.rst`; the release run's figures lie within its 2% (`runs/signoff_4.rst`).
+- CI: 19 min 27 s for `make ci` in a rehearsal beside synthesis and placement, 27 min 39 s beside a sign-off run on twelve threads; the 20-minute aim holds only on a lightly loaded machine. Synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part.
 
 ## Use
 
