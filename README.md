@@ -99,7 +99,8 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
 - the timing models are optimistic for output hold at FF by up to 69.6 ps (`est_tvalid`), so the integration notes ask for output hold to be timed flat (`runs/abutment.rst`);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
-- CI: 19 min 27 s for `make ci` in a rehearsal beside synthesis and placement, 27 min 39 s beside a sign-off run on twelve threads; the 20-minute aim holds only on a lightly loaded machine. Synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part.
+- CI: 19 min 27 s for `make ci` in a rehearsal beside synthesis and placement, 27 min 39 s beside a sign-off run on twelve threads; the 20-minute aim holds only on a lightly loaded machine. Synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part;
+- one uninterrupted `make signoff` of 02505ef from an empty build folder has not been run: the release build ran its later stages at the commits that changed them (see Status).
 
 ## Use
 
