@@ -6,8 +6,10 @@ clone on an empty build folder (``route_5.rst``): synthesis to the detailed
 route from 069d91e, the ECO stage of a6092be, and for the release run the
 route patch and final stages of 02505ef. The commits after 069d91e change
 only the inputs of those later stages, which ``make`` redoes by content, so
-a clean build of 02505ef makes the same stages. The run before them is
-``signoff_3.rst``.
+a clean build of 02505ef makes the same stages. After the records were
+committed, ``make final`` at c99be14 in the same clone and build folder
+hashed every stage's inputs again and redid none (10 s). The run before
+them is ``signoff_3.rst``.
 
 Run 4: the ECO database
 -----------------------
