@@ -148,7 +148,7 @@ $(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/cor
 $(eval $(call inputs,patch,$(BUILD)/5_3_eco.odb flow/route_patch.tcl flow/route_patches.csv))
 $(eval $(call inputs,final,$(BUILD)/5_4_patch.odb flow/corners.tcl flow/figures.tcl flow/final.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,gds,$(BUILD)/6_final.def))
-$(eval $(call inputs,lef,$(BUILD)/6_final.odb scripts/write_lef scripts/check_floorplan.py))
+$(eval $(call inputs,lef,$(BUILD)/6_final.odb flow/handoff/write_lef.py scripts/check_floorplan.py))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/sums/synth
@@ -235,9 +235,10 @@ $(BUILD)/6_final.gds: $(BUILD)/sums/gds
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 
-# hand-off lef, checked against the layout and the notch
+# hand-off lef, the one the integrator gets, checked against the layout and
+# the notch. make handoff copies it and checks each pin's way in.
 $(BUILD)/mud.lef: $(BUILD)/sums/lef
-	scripts/write_lef $(BUILD)/6_final.odb $@
+	flow/handoff/write_lef.py $(BUILD)/6_final.odb $@
 	scripts/check_floorplan.py $(BUILD) $(BUILD)/6_final.odb $@ $(FINAL_UTILIZATION)
 
 define stage

@@ -446,11 +446,15 @@ before and writing its own under ``build/mud/``.
    * - threshold ECO
      - flow/eco.tcl
      - 5_3_eco.odb
+   * - metal patches for the router's leftover markers
+     - flow/route_patch.tcl, flow/route_patches.csv
+     - 5_4_patch.odb
    * - fill, netlist, parasitics
      - flow/final.tcl
      - 6_final.odb
-   * - GDS, hand-off LEF
-     - Makefile, scripts/write_lef
+   * - GDS, hand-off LEF (the one LEF of the block, checked by
+       scripts/check_floorplan.py)
+     - Makefile, flow/handoff/write_lef.py
      - 6_final.gds, mud.lef
 
 ``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make route``

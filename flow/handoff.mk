@@ -18,7 +18,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF)/reports/readback.log $(HANDOFF)/reports/com
 
 $(HANDOFF)/sums: FORCE
 	@mkdir -p $(HANDOFF)/reports
-	@sha256sum $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds > $@.new
+	@sha256sum $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/mud.lef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/mud.gds: $(HANDOFF)/sums
@@ -31,8 +31,9 @@ $(HANDOFF)/mud.v: $(HANDOFF)/sums
 $(HANDOFF)/mud_ss.spef $(HANDOFF)/mud_ff.spef: $(HANDOFF)/sums
 	cp $(BUILD)/6_final.spef $@
 
-$(HANDOFF)/mud.lef: $(HANDOFF)/sums flow/handoff/write_lef.py flow/handoff/check_lef.py
-	flow/handoff/write_lef.py $(BUILD)/6_final.odb $@
+# the final stage's lef, written by flow/handoff/write_lef.py
+$(HANDOFF)/mud.lef: $(HANDOFF)/sums flow/handoff/check_lef.py
+	cp $(BUILD)/mud.lef $@
 	flow/handoff/check_lef.py $(BUILD)/6_final.odb $(TECH_LEF) $@ > $(HANDOFF)/reports/check_lef.log 2>&1 \
 	  || (grep -E "^(FAIL|check_lef)" $(HANDOFF)/reports/check_lef.log; exit 1)
 

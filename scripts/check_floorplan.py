@@ -33,6 +33,28 @@ def covers(box, other):
     return box.xMin() <= other.xMin() and box.yMin() <= other.yMin() and box.xMax() >= other.xMax() and box.yMax() >= other.yMax()
 
 
+def subtract(pieces, holes):
+    """the rectangles (x0, y0, x1, y1) of pieces less the holes"""
+    for hole in holes:
+        left = []
+        for piece in pieces:
+            x0, y0, x1, y1 = piece
+            if hole[0] >= x1 or hole[2] <= x0 or hole[1] >= y1 or hole[3] <= y0:
+                left.append(piece)
+                continue
+            if hole[1] > y0:
+                left.append((x0, y0, x1, hole[1]))
+            if hole[3] < y1:
+                left.append((x0, hole[3], x1, y1))
+            low, high = max(y0, hole[1]), min(y1, hole[3])
+            if hole[0] > x0:
+                left.append((x0, low, hole[0], high))
+            if hole[2] < x1:
+                left.append((hole[2], low, x1, high))
+        pieces = left
+    return pieces
+
+
 die = block.getDieArea()
 notch = odb.Rect(die.xMin() + die.dx() // 2, die.yMin() + die.dy() // 2, die.xMax(), die.yMax())
 l_area = die.dx() * die.dy() - notch.dx() * notch.dy()
@@ -333,14 +355,30 @@ if lef:
         shapes = {(layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()) for layer, box in pins.get(bterm.getName(), [])}
         if bterm.getName() in pins and boxes != shapes:
             fail(f"lef pin {bterm.getName()} is not where the layout has it")
-    arms = [odb.Rect(die.xMin(), die.yMin(), die.xMax(), notch.yMin()), odb.Rect(die.xMin(), notch.yMin(), notch.xMin(), die.yMax())]
+    # the L is obstructed on every routing layer, save the way in to each pin:
+    # what the obstructions leave open must lie in a corridor two pitches
+    # either side of a pin of that layer, along the pin's track
+    arms = [(die.xMin(), die.yMin(), die.xMax(), notch.yMin()), (die.xMin(), notch.yMin(), notch.xMin(), die.yMax())]
     for layer in tech.getLayers():
         if layer.getType() != "ROUTING" or layer.getRoutingLevel() > 9:
             continue
-        for arm in arms:
-            if not any(name == layer.getName() and covers(box, arm) for name, box in obstructions):
-                fail(f"lef leaves part of the L open on {layer.getName()}")
-                break
+        name = layer.getName()
+        pitch = layer.getPitch()
+        corridors = []
+        for shapes in pins.values():
+            for pin_layer, box in shapes:
+                if pin_layer != name:
+                    continue
+                if layer.getDirection() == "HORIZONTAL":
+                    corridors.append((die.xMin(), box.yMin() - 2 * pitch, die.xMax(), box.yMax() + 2 * pitch))
+                else:
+                    corridors.append((box.xMin() - 2 * pitch, die.yMin(), box.xMax() + 2 * pitch, die.yMax()))
+        holes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for obs_layer, box in obstructions if obs_layer == name]
+        open_area = subtract(subtract(arms, holes), corridors)
+        if open_area:
+            x0, y0, x1, y1 = open_area[0]
+            fail(f"lef leaves {len(open_area)} parts of the L open on {name} away from its pins, "
+                 f"such as {x0 / um:.3f} {y0 / um:.3f} {x1 / um:.3f} {y1 / um:.3f}")
     print(f"lef: {len(pins)} pins, {len(obstructions)} obstructions")
 
 for failure in failures:
