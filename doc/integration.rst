@@ -27,14 +27,19 @@ target.
      - layout, the final GDS with the cells as instances
      - KLayout (top cell ``mud`` and its size)
    * - ``mud.lef``
-     - abstract: box, pins as placed, obstructions over the L
+     - abstract: box, pins as placed, obstructions over the L with each pin's
+       way in open; the final stage's LEF (``build/mud/mud.lef``, written by
+       ``flow/handoff/write_lef.py`` and checked by the floorplan check),
+       copied
      - OpenROAD, with the models, and the project's LEF check
    * - ``mud.v``
      - final netlist, without fillers and taps
      - OpenROAD (linked against the kit's cells and the SRAM)
-   * - ``mud_ss.lib``, ``mud_ff.lib``
-     - timing models at SS and FF, for both modes
-     - OpenROAD, with the LEF
+   * - ``mud_ss_early.lib``, ``mud_ss_late.lib``, ``mud_ff_early.lib``,
+       ``mud_ff_late.lib``
+     - timing models at SS and FF, for both modes: the early file for min
+       analysis, the late one for max (see Timing models)
+     - OpenROAD, with the LEF; OpenSTA against the flat block
    * - ``mud_ss.spef``, ``mud_ff.spef``
      - extracted parasitics of the final layout
      -
@@ -47,7 +52,9 @@ extraction, named for the corner that reads them. The SDC files are the
 project's constraints read on the extracted layout and written out by
 OpenSTA. Each port budget in them names its reference register pin (the
 register nearest the mean clock arrival), so they serve flat timing of the
-block's netlist with its SPEF, not the models.
+block's netlist with its SPEF, not the models. The same budgets as the FFT
+and the host see them, at the block's pins, are in ``reports/top_ss.sdc`` and
+``reports/top_ff.sdc``, which time the models (see Timing models).
 
 Placement
 ---------
@@ -59,10 +66,49 @@ the notch from (110.16, 115.29) to (220.32, 230.58). The FFT is placed with its
 lower left corner on the notch corner, so that its west edge lies on
 x = 110.16 um and its south edge on y = 115.29 um.
 
-The LEF's ``SIZE`` is the bounding box, because LEF has no L-shaped macro, and
-the kit's technology LEF has no overlap layer. A bounding-box overlap test at
-the top, such as a placement check, will therefore name the FFT as
-overlapping ``mud``. The obstructions are the block's real extent:
+The LEF's ``SIZE`` is the bounding box, because a LEF macro is a
+rectangle. LEF gives a rectilinear block its real extent on an ``OVERLAP``
+layer, but the kit's technology LEF holds that layer commented out, so the
+hand-off LEF draws nothing on it: read with the kit's technology LEF, such
+shapes are dropped with a warning (ODB-0176, undefined layer OVERLAP). The
+abutment trial runs OpenROAD's placement check (``check_placement``) on its
+top, with standard cell rows over the whole die, in four placements (run
+record: Hand-off views and abutment trial, placement check at the top):
+
+.. list-table:: The top's placement check
+   :header-rows: 1
+
+   * - Placement
+     - Kit's technology LEF
+     - With its OVERLAP layer and the L drawn on it
+   * - the FFT stand-in in the notch
+     - passes
+     - passes
+   * - the stand-in moved onto the block's lower arm
+     - passes
+     - passes
+   * - a standard cell inside the L
+     - fails: the cell overlaps ``mud``
+     - fails: the cell overlaps ``mud``
+   * - a standard cell in the notch, the stand-in taken out
+     - fails: the cell overlaps ``mud``
+     - passes
+
+So the check does not test blocks against each other at all: it passes the
+FFT in the notch, and it would pass the FFT laid over the L. The integrator
+places the FFT from the coordinates above and checks it by the top's own
+means (the top's DRC and LVS on the GDS, where the two layouts meet only at
+the notch edges). The check does test standard cells against the block, by
+the bounding box: a cell anywhere in the notch is reported as overlapping
+``mud``. With the FFT filling the notch this costs nothing; a top that
+wants standard cells in part of the notch needs the ``OVERLAP`` layer in its
+technology LEF, and then the two rectangles of the L on that layer in the
+block's LEF: (0, 0) to (220.32, 115.29) and (0, 115.29) to (110.16, 230.58).
+With both, the trial's second run shows the cell in the notch passing and
+the cell in the L still caught. What the kit lacks is that layer: its
+technology LEF has the three lines of ``LAYER OVERLAP`` commented out, and
+the trial's second run uses a copy with them restored, made in the trial's
+folder. The obstructions are the block's real extent:
 
 * the two rectangles of the L are obstructed on M1 to M9 and V1 to V9, and the
   notch is free on every layer;
@@ -317,48 +363,43 @@ BUFx12f_ASAP7_75t_L, and the branches behind the clock gates are moved towards
 the mean arrival at the registers, which is where the port budgets count
 from.
 
-.. list-table:: Clock insertion in ps (run records: Hand-off views and abutment trial, views of the clean rebuild; Whole sign-off runs of the clean rebuild)
+.. list-table:: Clock insertion in ps (run record: Hand-off views and abutment trial, models of release 1.0.1)
    :header-rows: 1
 
    * - Clock
      - Corner
      - Earliest
      - Latest
-     - Mean, ideal edge at the pin
      - Mean, BUFx2 at the pin
    * - ``clk``
      - SS
-     - 330.3
-     - 492.6
-     - 426.5
+     - 319.0
+     - 523.8
      - 440.5
    * - ``clk``
      - FF
-     - 210.7
-     - 323.6
-     - 270.4
+     - 202.1
+     - 342.1
      - 276.9
    * - ``pclk``
      - SS
-     - 113.7
-     - 124.9
-     - 119.6
+     - 113.2
+     - 137.7
      - 133.3
    * - ``pclk``
      - FF
-     - 70.7
-     - 77.3
-     - 73.9
+     - 69.1
+     - 83.6
      - 80.4
 
 The earliest and latest are the models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` for a rising edge at the clock pin, over every
-register and SRAM, without on-chip variation. The means are taken over the
-registers, midway between early and late arrival with the 5% derates. The
-models count from an ideal edge at the pin, and the top's own clock driver
-adds its delay into the pin's load (2.42 fF on ``clk`` and 2.35 fF on ``pclk``
-at SS). The block's constraints assume BUFx2_ASAP7_75t_R there, which is the
-last column and the figure of the release run.
+``max_clock_tree_path`` for a rising edge: the earliest and the latest
+arrival over every register and SRAM with the 5% derates, from the clock's
+arrival at the pin's load, BUFx2_ASAP7_75t_R driving the pin. The mean is
+taken over the registers, midway between early and late arrival, from the
+ideal edge at the driver's input, as the budgets and sign-off count it. The
+top's own clock driver adds its delay into the pin's capacitance (1.69 to
+2.42 fF on ``clk`` and 1.69 to 2.35 fF on ``pclk`` at SS).
 
 The port budgets count from the mean arrival, so the top's tree is balanced
 against it: a register of the FFT or of the host that exchanges data with
@@ -431,204 +472,168 @@ and the macros' ``ce_in`` is held low. ``scan_in`` and ``scan_out`` have
 Timing models
 -------------
 
-The models were written by OpenSTA's ``write_timing_model`` from the final
-database with its extracted parasitics, in one session for each corner,
-because a session with both corners loaded gives the fast view the slow
-corner's clock to output. They cover SS (0.63 V, 100 C) and FF (0.77 V,
-0 C). There is no TT view.
+The models are two Liberty files a corner, at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C); there is no TT view:
 
-One model a corner serves both modes. It is written with ``scan_en`` held
-low, and the SDFH Liberty carries a setup and a hold check at SI that are not
-conditioned on SE, so the chains' ports have their arcs in it, through the
-same cells and wires that shift uses. A model written with ``scan_en`` held
-high is of no use. OpenSTA passes no rising edge through an ICG whose SE is
-held at 1, so every gated register is left unclocked, and such a view had 12
-arcs against the function view's 1,019. ``scan_en`` itself has no arc in the
-model, because both modes hold it constant. It is switched by the tester
-between shift and capture, and is timed by neither mode.
+* ``mud_ss_late.lib`` and ``mud_ff_late.lib`` carry the latest clock-to-output
+  path of each output, for max (setup) analysis;
+* ``mud_ss_early.lib`` and ``mud_ff_early.lib`` carry the earliest, for min
+  (hold) analysis;
+* both files of a corner carry the same setup and hold checks at the inputs
+  (the latest path to each input's registers for setup, the earliest for
+  hold) and the same clock tree paths.
 
-The constraints for the models leave out ``set_driving_cell``, because
-``write_timing_model`` counts the clock port's driving cell into every arc.
-The top's own drivers are timed against the models' pin capacitances instead.
-The models leave out:
+Why two files. Liberty gives a timing group no early or late side: a second
+``rising_edge`` group between the same two pins is a second arc, and OpenSTA,
+which reads the models at the top, keeps only one of the two (tried on a
+two-pin cell: the min path took the late arc's 100 ps in place of the early
+arc's 50). The ``min_delay_flag`` attribute that some writers put on early
+arcs is not read by OpenSTA. OpenSTA's ``read_liberty -min`` and ``-max``
+read one library for min analysis and another for max, and the same cell then
+has its early arcs on hold paths and its late arcs on setup paths (the same
+two-pin cell: 50 ps on the min path, 100 on the max). The top's tools must
+honour that pairing: the early file for min analysis and the late file for
+max, at each corner, as a min and a max library of one cell. A tool that reads
+one file for both gives either late arcs on hold paths (optimistic, the
+fault of release 1.0's models) or early arcs on setup paths.
 
-* on-chip variation, the 5% derates and the SRAM's 10%, which the writer sets
-  aside;
-* clock uncertainty and clock reconvergence pessimism removal;
-* the dependence of setup and hold on the input slew (one value for each pin,
-  the worst register behind it);
-* the bounds on the crossings between ``clk`` and ``pclk`` and on the resets,
-  which lie inside the block;
-* the earliest clock-to-output paths, so that output hold is optimistic.
+How they are written. ``flow/handoff/timing_model.tcl`` times the final
+netlist with its SPEF flat, one corner a session, under the function
+constraint's own conditions: its clocks, case analysis, exceptions, the 5%
+derates on cells and wires and the SRAMs' 10%, with clock reconvergence
+pessimism removal on, and BUFx2_ASAP7_75t_R at the clock pins. It sets aside
+the port budgets, the data inputs' driving cells and the clock uncertainty.
+Each data input then arrives at 0 from an ideal edge of its clock, with a
+slew of 5 to 160 ps, and each output is required at 0 with a load of 1 to
+80 fF, so that a port's slack is its figure:
 
-.. list-table:: Models against the flat block, slack in ps (run record: Hand-off views and abutment trial, views of the clean rebuild)
+* setup at an input: the clock's period plus the earliest clock arrival at
+  the clock pin, less the setup slack; for ``rst_n`` and ``presetn``, whose
+  paths the constraint bounds by ``set_max_delay 1000
+  -ignore_clock_latency``, that bound less the slack;
+* hold at an input: less the latest clock arrival at the pin, less the hold
+  slack (``rst_n`` and ``presetn`` have no hold figure, as in the constraint);
+* clock to output, late: the period less the setup slack, less the latest
+  clock arrival at the pin; early: the hold slack less the earliest arrival.
+
+The clock arrival at the pin is the arrival at the one load of the clock
+port's net, which is the driving cell's delay and hundredths of a ps of wire.
+The parasitics are read again at each step of the sweep, because OpenSTA
+reduces a net's parasitics for the load that it has when first timed and
+keeps them: a changed load moved a port's slack by 0.5 ps from a fresh
+session's, and a load smaller than the one before was not seen at all.
+``flow/handoff/write_liberty.py`` turns the figures into the two files: the
+checks are tables over the data pin's transition, the arcs tables over the
+output load, with the slew at the port as the output transition.
+
+What they carry and what the top adds:
+
+* the block's on-chip variation: the top sets a derate of 1 on the model's
+  instance (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0``
+  on it), or its own derate is applied a second time;
+* no clock uncertainty: the top's jitter and margins stay with the top, and
+  the block's own 30 ps (``clk``) and 240 ps (``pclk``) of setup uncertainty
+  are the top's to apply as it sees fit;
+* no reconvergence credit: every figure counts from the edge at the block's
+  clock pin, and a port path shares no clock path inside the block with the
+  top's registers;
+* the reset bounds: ``rst_n`` and ``presetn`` keep the constraint's
+  ``set_max_delay 1000 -ignore_clock_latency`` and hold false path, which the
+  top repeats on its paths to them;
+* input pin capacitance as a range: from the pin capacitance of the net's
+  loads alone (the top's min analysis) to the loads and the wire together
+  (max analysis). The block's port net is resistive, and the top's driver
+  sees one capacitance, so its delay is taken short on early paths and long
+  on late ones. On the ports with long nets this makes input hold pessimistic
+  by up to 36.6 ps at SS and 12.1 ps at FF (``scan_in[1]``, ``rpt_ready``,
+  ``ltf_tdata[92]``), and input setup by up to 5.7 ps. Output pins have no
+  capacitance of their own: the arcs' load axis is the load outside the block;
+* the clock pin's slew: every figure is taken with BUFx2_ASAP7_75t_R at the
+  clock pin, the constraint's driver, and does not change with the top's
+  clock slew;
+* ``scan_en`` has no arc: both modes hold it constant, and the tester
+  switches it between shift and capture.
+
+Both modes' arcs are in the files. In shift, the chains' ports take the same
+arcs as in function (setup and hold of ``scan_in`` against ``clk``, ``clk``
+and ``pclk`` to ``scan_out``): the SDFH Liberty's check at SI is not
+conditioned on SE, and the clock reaches the chains through the same cells
+in both modes. The figures are taken with ``scan_en`` low, because with it
+held high OpenSTA passes no rising edge through a clock gate whose SE is
+high and leaves every gated register unclocked. The other ports have no
+budget in shift and are held at 0 by the tester.
+
+The check. ``make handoff`` times the models against the flat block
+(``flow/handoff/compare.tcl``, ``flow/handoff/compare.py``): both with the
+same top constraint, ``reports/top_ss.sdc`` or ``reports/top_ff.sdc``
+(``flow/handoff/write_top_sdc.py``), which keeps the block constraint's
+clocks, derates and exceptions and gives the budgets as the FFT and the host
+see them, at the block's pins from an ideal edge (an input budget B as B + M,
+an output budget B as B - M, M the mean clock arrival at the registers);
+the flat block with its SPEF and reconvergence pessimism removal, the models
+as above. Every signal port, rising and falling data, setup and hold, at SS
+and FF, is compared: 5,592 figures. The target fails on any figure where the
+model is optimistic by more than 1 ps, or where the flat block has a figure
+and the model none. On the release database it passes with no figure
+optimistic by more than 0.2 ps.
+
+.. list-table:: Most pessimistic model figure of each interface, model slack less flat slack in ps (run record: Hand-off views and abutment trial, models of release 1.0.1)
    :header-rows: 1
 
-   * - Port
-     - SS setup, flat
-     - model
-     - difference
-     - FF hold, flat
-     - model
-     - difference
-   * - ``ltf_tdata[0]``
-     - 1185.6
-     - 1187.3
-     - 1.7
-     - -196.4
-     - -195.8
-     - 0.6
-   * - ``ltf_tdata[127]``
-     - 1130.7
-     - 1130.1
-     - -0.6
-     - -160.2
-     - -159.0
-     - 1.2
-   * - ``ltf_tdata[128]``
-     - 1125.5
-     - 1124.6
-     - -0.9
-     - -155.8
-     - -154.4
-     - 1.4
-   * - ``ltf_tdata[255]``
-     - 1158.6
-     - 1157.7
-     - -0.9
-     - -174.9
-     - -173.5
-     - 1.4
-   * - ``ltf_tvalid``
-     - 960.6
-     - 961.0
-     - 0.4
-     - -207.7
-     - -206.5
-     - 1.2
-   * - ``ltf_tlast``
-     - 1219.7
-     - 1218.8
-     - -0.9
-     - -198.2
-     - -196.9
-     - 1.3
-   * - ``est_tready``
-     - 1062.3
-     - 1062.0
-     - -0.3
-     - -217.3
-     - -212.9
-     - 4.4
-   * - ``rpt_ready``
-     - 1102.5
-     - 1104.8
-     - 2.3
-     - -207.7
-     - -205.8
-     - 1.9
-   * - ``apb_addr[0]``
-     - 7970.7
-     - 7970.1
-     - -0.6
-     - -26.6
-     - -25.0
-     - 1.6
-   * - ``apb_wdata[31]``
-     - 7975.4
-     - 7974.6
-     - -0.8
-     - -28.1
-     - -26.4
-     - 1.7
-   * - ``apb_sel``
-     - 7777.8
-     - 7781.0
-     - 3.2
-     - -41.0
-     - -40.8
-     - 0.2
-   * - ``ltf_tready``
-     - 360.6
-     - 359.5
-     - -1.1
-     - 365.6
-     - 390.1
-     - 24.5
-   * - ``est_tdata[0]``
-     - 441.1
-     - 440.5
-     - -0.6
-     - 319.1
-     - 337.0
-     - 17.9
-   * - ``est_tdata[255]``
-     - 418.3
-     - 418.3
-     - 0.0
-     - 329.4
-     - 348.2
-     - 18.8
-   * - ``est_tvalid``
-     - 304.1
-     - 303.1
-     - -1.0
-     - 344.2
-     - 413.8
-     - 69.6
-   * - ``est_tuser[9]``
-     - 432.1
-     - 431.3
-     - -0.8
-     - 323.4
-     - 342.6
-     - 19.2
-   * - ``rpt_data[22]``
-     - 372.0
-     - 370.6
-     - -1.4
-     - 350.7
-     - 370.2
-     - 19.5
-   * - ``rpt_valid``
-     - 261.1
-     - 259.9
-     - -1.2
-     - 371.4
-     - 434.0
-     - 62.6
-   * - ``rpt_last``
-     - 358.6
-     - 358.0
-     - -0.6
-     - 356.4
-     - 379.8
-     - 23.4
-   * - ``apb_rdata[0]``
-     - 7755.7
-     - 7754.8
-     - -0.9
-     - 128.2
-     - 137.0
-     - 8.8
-   * - ``apb_ready``
-     - 7666.5
-     - 7666.4
+   * - Interface
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - LTF
+     - -2.8 (``ltf_tdata[5]``)
+     - -32.7 (``ltf_tdata[92]``)
+     - -2.5
+     - -12.0
+   * - sideband
+     - -1.6 (``trig_profile[1]``)
+     - -20.8 (``trig_profile[2]``)
+     - -1.5
+     - -8.0
+   * - estimates
+     - -5.5 (``est_tready``)
+     - -19.4 (``est_tready``)
+     - -4.8
+     - -5.5
+   * - report
+     - -4.5 (``rpt_ready``)
+     - -35.0 (``rpt_ready``)
+     - -4.6
+     - -12.1
+   * - APB
+     - -0.8 (``apb_sel``)
+     - -12.1 (``apb_sel``)
+     - -0.7
+     - -4.6
+   * - scan
+     - -5.7 (``scan_in[1]``)
+     - -36.6 (``scan_in[1]``)
+     - -5.7
+     - -11.6
+   * - reset
+     - -0.2 (``rst_n``)
+     - no figure
      - -0.1
-     - 152.6
-     - 174.6
-     - 22.0
+     - no figure
 
-Both views were timed in OpenSTA with the same plain budgets (delays of 0
-from the clock edge at the pin, BUFx2_ASAP7_75t_R at the inputs, 5 fF at the
-outputs, no derate or uncertainty), so the difference is the model's own.
-The hold slacks of the inputs are negative because a delay of 0 at the pin
-races the clock's insertion. For setup at SS, every port agrees within
-3.2 ps (``apb_sel``). For hold at FF, the inputs agree within 4.4 ps
-(``est_tready``), and the outputs are up to 69.6 ps optimistic
-(``est_tvalid``), because the writer gives each clock-to-output arc the
-latest path to its pin. Hold at the top's registers that take ``mud``'s outputs is therefore
-timed flat, with the netlist, the SPEF and the block's SDC.
+The outputs agree within 0.2 ps on both checks at both corners; the
+pessimism of the table is on the inputs, from the capacitance range above.
+The aim of 25 ps for setup at SS is met on every interface.
+
+The models leave out:
+
+* the block's internal paths, among them the crossings between ``clk`` and
+  ``pclk``, which the block bounds and synchronizes inside;
+* the dependence of the checks on the clock pin's slew (above);
+* a net's resistance at the input pins (the capacitance range above);
+* values between the table's points, which the top interpolates: loads of
+  1, 2, 3, 5, 10, 20, 40 and 80 fF, data slews of 5, 10, 15, 20, 30, 40, 80
+  and 160 ps.
 
 Sign-off
 --------

@@ -4,17 +4,26 @@ $(eval $(call inputs,notch_pins,flow/notch_pins.csv))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/sums/notch_pins
 
 # hand-off views
+# the characterization's tables and the top constraints are kept, not
+# removed as make's intermediate files
+.SECONDARY:
 # taken from the final database as it stands, so make final comes first. the
 # final files are hashed in the recipe rather than named as prerequisites, so
 # that a hand-off never starts a rebuild of the flow.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_OPENROAD = openroad -no_init -threads 4 -exit
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MODELS = $(foreach corner,ss ff,$(foreach side,early late,$(HANDOFF)/mud_$(corner)_$(side).lib))
 HANDOFF_VIEWS = $(HANDOFF)/mud.gds $(HANDOFF)/mud.lef $(HANDOFF)/mud.v $(HANDOFF)/mud_ss.spef $(HANDOFF)/mud_ff.spef \
-  $(HANDOFF)/mud_func.sdc $(HANDOFF)/mud_shift.sdc $(HANDOFF)/mud_ss.lib $(HANDOFF)/mud_ff.lib
+  $(HANDOFF)/mud_func.sdc $(HANDOFF)/mud_shift.sdc $(MODELS)
+# the cell libraries of a corner (SS or FF), as flow/corners.tcl reads them
+corner_libraries = $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2[12]*)))
+upper = $(if $(filter ss,$(1)),SS,FF)
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/reports/readback.log $(HANDOFF)/reports/compare.txt $(HANDOFF)/abutment/result.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/reports/readback.log $(HANDOFF)/reports/compare.txt $(HANDOFF)/abutment/result.txt \
+  $(HANDOFF)/abutment/placement.txt $(HANDOFF)/abutment/timing.txt
 
 $(HANDOFF)/sums: FORCE
 	@mkdir -p $(HANDOFF)/reports
@@ -37,11 +46,21 @@ $(HANDOFF)/mud.lef: $(HANDOFF)/sums flow/handoff/check_lef.py
 	flow/handoff/check_lef.py $(BUILD)/6_final.odb $(TECH_LEF) $@ > $(HANDOFF)/reports/check_lef.log 2>&1 \
 	  || (grep -E "^(FAIL|check_lef)" $(HANDOFF)/reports/check_lef.log; exit 1)
 
-# one session for each corner
-$(HANDOFF)/mud_%.lib: $(HANDOFF)/sums flow/handoff/timing_model.tcl constraints/mud_func.sdc
-	BUILD=$(BUILD) HANDOFF=$(HANDOFF) PROCESS=$(if $(filter ss,$*),SS,FF) \
+# the models: the block's port figures at each corner, one session a corner
+# (flow/handoff/timing_model.tcl), and from them an early and a late library
+# (flow/handoff/write_liberty.py) and the top constraints that time them
+# (flow/handoff/write_top_sdc.py)
+$(HANDOFF)/reports/model_%.tsv: $(HANDOFF)/sums flow/handoff/timing_model.tcl constraints/mud_func.sdc
+	BUILD=$(BUILD) HANDOFF=$(HANDOFF) PROCESS=$(call upper,$*) \
 	  $(HANDOFF_OPENROAD) flow/handoff/timing_model.tcl > $(HANDOFF)/reports/model_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/reports/model_$*.log; exit 1)
+	  || (grep -v STA-1212 $(HANDOFF)/reports/model_$*.log | tail -20; rm -f $@; exit 1)
+
+$(HANDOFF)/mud_%_early.lib $(HANDOFF)/mud_%_late.lib: $(HANDOFF)/reports/model_%.tsv flow/handoff/write_liberty.py
+	$(PYTHON) flow/handoff/write_liberty.py $< $* $(call corner_libraries,$(call upper,$*)) \
+	  $(HANDOFF)/mud_$*_early.lib $(HANDOFF)/mud_$*_late.lib
+
+$(HANDOFF)/reports/top_%.sdc: $(HANDOFF)/reports/model_%.tsv constraints/mud_func.sdc flow/handoff/write_top_sdc.py
+	$(PYTHON) flow/handoff/write_top_sdc.py constraints/mud_func.sdc $< $@
 
 $(HANDOFF)/mud_%.sdc: $(HANDOFF)/sums flow/handoff/write_sdc.tcl constraints/mud_%.sdc flow/corners.tcl
 	BUILD=$(BUILD) HANDOFF=$(HANDOFF) MODE=$* $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl > $(HANDOFF)/reports/sdc_$*.log 2>&1 \
@@ -59,14 +78,28 @@ $(HANDOFF)/reports/readback.log: $(HANDOFF_VIEWS) $(HANDOFF)/reports/mud_top.v f
 	grep -h -E "^(readback|read_gds):" $@.views $@.netlist $@.gds > $@
 	cat $@
 
-# models against the flat block on port paths of each interface
-$(HANDOFF)/reports/compare.txt: $(HANDOFF)/mud.v $(HANDOFF)/mud_ss.spef $(HANDOFF)/mud_ff.spef $(HANDOFF)/mud_ss.lib \
-  $(HANDOFF)/mud_ff.lib $(HANDOFF)/reports/mud_top.v flow/handoff/compare.tcl flow/handoff/compare.py
-	for process in SS FF; do for view in flat model; do \
-	  HANDOFF=$(HANDOFF) PROCESS=$$process VIEW=$$view sta -no_init -threads 4 -exit flow/handoff/compare.tcl \
-	    > $(HANDOFF)/reports/compare_$${view}_$$process.log 2>&1 || { tail -20 $(HANDOFF)/reports/compare_$${view}_$$process.log; exit 1; }; \
-	done; done
-	$(PYTHON) flow/handoff/compare.py $(HANDOFF)/reports > $@ || (cat $@; exit 1)
+# the models against the flat block, every signal port at SS and FF, with
+# the same top constraints (flow/handoff/compare.tcl), judged by
+# flow/handoff/compare.py, which fails on 1 ps of optimism
+$(HANDOFF)/reports/compare_flat_%.txt: $(HANDOFF)/mud.v $(HANDOFF)/mud_ss.spef $(HANDOFF)/mud_ff.spef \
+  $(HANDOFF)/reports/top_%.sdc flow/handoff/compare.tcl
+	HANDOFF=$(HANDOFF) PROCESS=$(call upper,$*) VIEW=flat TOP_SDC=$(HANDOFF)/reports/top_$*.sdc OUT=$@.new \
+	  sta -no_init -threads 2 -exit flow/handoff/compare.tcl > $(HANDOFF)/reports/compare_flat_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/reports/compare_flat_$*.log; exit 1)
+	mv $@.new $@
+
+$(HANDOFF)/reports/compare_model_%.txt: $(HANDOFF)/mud_%_early.lib $(HANDOFF)/mud_%_late.lib $(HANDOFF)/reports/mud_top.v \
+  $(HANDOFF)/reports/top_%.sdc flow/handoff/compare.tcl
+	HANDOFF=$(HANDOFF) PROCESS=$(call upper,$*) VIEW=model TOP_SDC=$(HANDOFF)/reports/top_$*.sdc OUT=$@.new \
+	  MODELS="$(HANDOFF)/mud_$*_early.lib $(HANDOFF)/mud_$*_late.lib" \
+	  sta -no_init -threads 2 -exit flow/handoff/compare.tcl > $(HANDOFF)/reports/compare_model_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/reports/compare_model_$*.log; exit 1)
+	mv $@.new $@
+
+$(HANDOFF)/reports/compare.txt: $(foreach view,flat model,$(foreach corner,ss ff,$(HANDOFF)/reports/compare_$(view)_$(corner).txt)) \
+  flow/handoff/compare.py
+	$(PYTHON) flow/handoff/compare.py $(HANDOFF)/reports > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
 	cat $@
 
 # abutment trial
@@ -80,3 +113,39 @@ $(HANDOFF)/abutment/result.txt: $(HANDOFF)/mud.lef flow/notch_pins.csv flow/hand
 	  || (grep -E "ERROR|Error" $(@D)/trial.log | head; exit 1)
 	flow/handoff/check_routes.py $(@D)
 	sha256sum -c $(@D)/block_lef.sha256
+
+# the top's placement check in the trial, with the kit's technology LEF and
+# again with its OVERLAP layer taken in and the L drawn on it
+# (flow/handoff/overlap_views.py); the reports are kept as they stand
+$(HANDOFF)/abutment/placement.txt: $(HANDOFF)/abutment/result.txt flow/handoff/placement_check.tcl flow/handoff/overlap_views.py
+	$(PYTHON) flow/handoff/overlap_views.py $(TECH_LEF) $(HANDOFF)/mud.lef $(@D)
+	TRIAL=$(@D) LABEL=kit TECH_LEF=$(TECH_LEF) BLOCK_LEF=$(HANDOFF)/mud.lef \
+	  $(HANDOFF_OPENROAD) flow/handoff/placement_check.tcl > $(@D)/placement_kit.log 2>&1 || (tail -20 $(@D)/placement_kit.log; exit 1)
+	TRIAL=$(@D) LABEL=overlap TECH_LEF=$(@D)/tech_overlap.lef BLOCK_LEF=$(@D)/mud_overlap.lef \
+	  $(HANDOFF_OPENROAD) flow/handoff/placement_check.tcl > $(@D)/placement_overlap.log 2>&1 || (tail -20 $(@D)/placement_overlap.log; exit 1)
+	cat $(@D)/placement_kit.rpt $(@D)/placement_overlap.rpt > $@.new
+	test $$(grep -c "^placement " $@.new) -eq 8 || (cat $@.new; echo "placement check: 8 cases expected"; exit 1)
+	mv $@.new $@
+	cat $@
+
+# the top timing trial: the trial's top with its extracted wires, timed with
+# the models and with the block's netlist and parasitics under one top
+# constraint a corner (flow/handoff/trial_timing.tcl, flow/handoff/trial_compare.py)
+$(HANDOFF)/abutment/top_%.sdc: $(HANDOFF)/reports/model_%.tsv constraints/mud_func.sdc flow/handoff/write_top_sdc.py
+	$(PYTHON) flow/handoff/write_top_sdc.py constraints/mud_func.sdc $< $@ fft
+
+$(HANDOFF)/abutment/port_nets_%.spef: $(HANDOFF)/mud_%.spef flow/handoff/port_nets.py
+	$(PYTHON) flow/handoff/port_nets.py $< $@
+
+$(HANDOFF)/abutment/timing_flat_%.txt $(HANDOFF)/abutment/timing_model_%.txt: $(HANDOFF)/abutment/result.txt \
+  $(HANDOFF)/abutment/top_%.sdc $(HANDOFF)/mud_%_early.lib $(HANDOFF)/mud_%_late.lib $(HANDOFF)/mud.v $(HANDOFF)/mud_%.spef \
+  $(HANDOFF)/abutment/port_nets_%.spef flow/handoff/trial_timing.tcl
+	for view in flat model; do \
+	  HANDOFF=$(HANDOFF) TRIAL=$(@D) PROCESS=$(call upper,$*) VIEW=$$view sta -no_init -threads 2 -exit flow/handoff/trial_timing.tcl \
+	    > $(@D)/timing_$${view}_$*.log 2>&1 || { tail -20 $(@D)/timing_$${view}_$*.log; exit 1; }; \
+	done
+
+$(HANDOFF)/abutment/timing.txt: $(foreach corner,ss ff,$(HANDOFF)/abutment/timing_flat_$(corner).txt) flow/handoff/trial_compare.py
+	$(PYTHON) flow/handoff/trial_compare.py $(@D) > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@

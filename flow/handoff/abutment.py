@@ -131,9 +131,53 @@ for name, pin in sorted(pins.items()):
                  f" + FIXED ( {dbu(location[0])} {dbu(location[1])} ) N ;")
     nets.append(f"- {name} ( PIN {name} ) ( block {name} ) + USE SIGNAL ;")
 
+# a timing view of the stand-in for the top timing trial: its pins face the
+# block's, with no arc, so that the top constraints give the ltf budgets at them
+lib = ["/* timing view of the fft stand-in, written by flow/handoff/abutment.py */",
+       "library (fft_standin) {", "  delay_model : table_lookup;", "  capacitive_load_unit (1,fF);",
+       '  time_unit : "1ps";', '  voltage_unit : "1v";', '  current_unit : "1mA";', '  pulling_resistance_unit : "1kohm";',
+       "  leakage_power_unit : 1pW;"]
+buses = {}
+for row in rows:
+    name, _, bit = row["pin"].partition("[")
+    if bit:
+        buses.setdefault(name, []).append(int(bit.rstrip("]")))
+for name, bits in sorted(buses.items()):
+    lib += [f"  type ({name}) {{", "    base_type : array;", "    data_type : bit;", f"    bit_width : {len(bits)};",
+            f"    bit_from : {max(bits)};", "    bit_to : 0;", "  }"]
+lib.append("  cell (fft_standin) {")
+
+
+def standin_pin(name, indent):
+    direction = {"INPUT": "output", "OUTPUT": "input"}[pins[name]["direction"]]
+    text = [f'{indent}pin ("{name}") {{', f"{indent}  direction : {direction};"]
+    if direction == "input":
+        text.append(f"{indent}  capacitance : 0.6;")
+    return text + [f"{indent}}}"]
+
+
+for row in rows:
+    if "[" not in row["pin"]:
+        lib += standin_pin(row["pin"], "    ")
+for name, bits in sorted(buses.items()):
+    direction = {"INPUT": "output", "OUTPUT": "input"}[pins[f"{name}[0]"]["direction"]]
+    lib += [f'    bus ("{name}") {{', f"      bus_type : {name};", f"      direction : {direction};"]
+    for bit in sorted(bits, reverse=True):
+        lib += standin_pin(f"{name}[{bit}]", "      ")
+    lib.append("    }")
+lib += ["  }", "}"]
+with open(f"{out}/fft_standin.lib", "w") as file:
+    file.write("\n".join(lib) + "\n")
+
 die = (dbu(width + 2 * margin), dbu(height + 2 * margin))
+# standard cell rows over the whole die, as a top has them, so that its
+# placement check can run
+site = (54, 270)
+row_lines = [f"ROW row_{index} asap7sc7p5t 0 {index * site[1]} {'N' if index % 2 == 0 else 'FS'} DO {die[0] // site[0]} BY 1 STEP {site[0]} 0 ;"
+        for index in range(die[1] // site[1])]
 top = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN trial ;", "UNITS DISTANCE MICRONS 1000 ;",
        f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;",
+       *row_lines,
        "COMPONENTS 2 ;",
        f"- block mud + FIXED ( {dbu(margin)} {dbu(margin)} ) N ;",
        f"- fft fft_standin + FIXED ( {dbu(margin + notch[0])} {dbu(margin + notch[1])} ) N ;",

@@ -1,7 +1,18 @@
+# The models against the flat block, one view and one corner a session.
+# Both views are timed with the same top constraint (flow/handoff/write_top_sdc.py),
+# which keeps the block's derates; the flat view is the final netlist with its
+# parasitics and clock reconvergence pessimism removal, the model view a
+# wrapper that holds one instance of the model, read as the early library for
+# min analysis and the late one for max, with a derate of 1 on the instance.
+# Every signal port's slack for rising and falling data, setup and hold, is
+# written to a table for flow/handoff/compare.py.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set handoff $::env(HANDOFF)
 set process $::env(PROCESS)
+set corner [string tolower $process]
 set view $::env(VIEW)
+set sdc $::env(TOP_SDC)
+set out $::env(OUT)
 
 foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${process}_nldm_2\[12\]*] {
   read_liberty $library
@@ -10,41 +21,47 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 if {$view eq "flat"} {
   read_verilog $handoff/mud.v
   link_design mud
-  read_spef $handoff/mud_[string tolower $process].spef
+  read_spef $handoff/mud_$corner.spef
 } else {
-  read_liberty $handoff/mud_[string tolower $process].lib
+  # MODELS: the early and the late library, or one library for both
+  set models $::env(MODELS)
+  if {[llength $models] == 2} {
+    read_liberty -min [lindex $models 0]
+    read_liberty -max [lindex $models 1]
+  } elseif {[llength $models] == 1} {
+    read_liberty [lindex $models 0]
+  } else {
+    error "compare: MODELS names one or two libraries"
+  }
   read_verilog $handoff/reports/mud_top.v
   link_design mud_top
 }
+sta::set_crpr_enabled 1
+source $sdc
+if {$view ne "flat"} {
+  # the models carry the block's variation
+  set_timing_derate -early 1.0 -cell_delay [get_cells block]
+  set_timing_derate -late 1.0 -cell_delay [get_cells block]
+}
 
-# plain budgets on both views
-# no derate, uncertainty or reference pin, so that the two differ only by the model
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name pclk -period 8000 [get_ports pclk]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
-set_load 5 [all_outputs]
-set core_ports [get_ports {ltf_* est_* rpt_* trig_*}]
-set host_ports [get_ports {apb_*}]
-set_input_delay -clock clk 0 [get_ports $core_ports -filter "direction == input"]
-set_output_delay -clock clk 0 [get_ports $core_ports -filter "direction == output"]
-set_input_delay -clock pclk 0 [get_ports $host_ports -filter "direction == input"]
-set_output_delay -clock pclk 0 [get_ports $host_ports -filter "direction == output"]
-
-set inputs {ltf_tdata[0] ltf_tdata[127] ltf_tdata[128] ltf_tdata[255] ltf_tvalid ltf_tlast est_tready rpt_ready apb_addr[0] apb_wdata[31] apb_sel}
-set outputs {ltf_tready est_tdata[0] est_tdata[255] est_tvalid est_tuser[9] rpt_data[22] rpt_valid rpt_last apb_rdata[0] apb_ready}
-set result [open $handoff/reports/compare_${view}_[string tolower $process].txt w]
-foreach {ports direction} [list $inputs -from $outputs -to] {
-  foreach port $ports {
-    foreach side {max min} {
-      set ends [find_timing_paths $direction [get_ports $port] -path_delay $side]
-      if {[llength $ends]} {
-        puts $result [format "%s %s %.1f" $port $side [get_property [lindex $ends 0] slack]]
-      } else {
-        puts $result [format "%s %s none" $port $side]
-      }
-    }
+set result [open $out w]
+puts $result "# port direction setup_rise setup_fall hold_rise hold_fall, slack in ps, $view at $process"
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in $clock_ports} {
+    continue
+  }
+  set row [list [get_full_name $port] [get_property $port direction]]
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set slack [get_property $port $property]
+    lappend row [expr {abs($slack) > 1e20 ? "none" : [format %.3f $slack]}]
+  }
+  puts $result [join $row " "]
+}
 close $result
+puts "compare: $view at $process, [llength [all_inputs]] inputs and [llength [all_outputs]] outputs"

@@ -8,9 +8,9 @@ read_lef $handoff/mud.lef
 if {[[ord::get_db] findMaster mud] eq "NULL"} {
   error "$handoff/mud.lef holds no macro mud"
 }
-set libraries [lsort [glob $handoff/mud_*.lib]]
-if {[llength $libraries] != 2} {
-  error "two timing models expected, found $libraries"
+set libraries [lsort [glob $handoff/mud_*_{early,late}.lib]]
+if {[llength $libraries] != 4} {
+  error "an early and a late model at SS and FF expected, found $libraries"
 }
 foreach library $libraries {
   set name [file rootname [file tail $library]]

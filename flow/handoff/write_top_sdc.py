@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Top-level constraints around mud, as the FFT and the host see the block's
+port budgets, for one corner.
+
+    write_top_sdc.py SDC TABLE OUT [INSTANCE]
+
+SDC is the block's function constraint and TABLE the characterization's table
+of that corner (flow/handoff/timing_model.tcl), which holds the budgets, the
+drivers, the load and the mean clock arrival at the registers.
+
+The block's budgets count from the mean arrival M of each clock. The top
+balances its tree so that the FFT's and the host's registers see the edge at
+M, so at the block's pins an input budget B becomes an input delay of B + M
+from the ideal edge, and an output budget B an output delay of B - M (its
+hold, 0, an output delay of -M). Clocks, uncertainty, case analysis, derates
+and exceptions are the block constraint's own lines, copied as they stand.
+
+With INSTANCE, the LTF budgets are set at that instance's pins (the FFT
+stand-in of the abutment trial) in place of ports, and those pins get no
+driving cell.
+"""
+import re
+import sys
+from collections import defaultdict
+
+sdc_path, table_path, out_path = sys.argv[1:4]
+instance = sys.argv[4] if len(sys.argv) > 4 else None
+
+
+def fail(text):
+    sys.exit(f"write_top_sdc: {text}")
+
+
+copied = []
+for line in open(sdc_path):
+    text = line.strip()
+    if re.match(r"(create_clock|set_clock_uncertainty|set_case_analysis|set_timing_derate|set_max_delay|set_false_path)\b", text):
+        if line[0].isspace() or text.endswith("\\"):
+            fail(f"{sdc_path}: '{text}' is not a top-level line of its own")
+        copied.append(text)
+if not any(text.startswith("create_clock") for text in copied):
+    fail(f"{sdc_path} has no clock")
+
+means = {}
+budgets = defaultdict(list)
+drivers = defaultdict(list)
+load = None
+for line in open(table_path):
+    if line.startswith("#"):
+        continue
+    words = line.rstrip("\n").split("\t")
+    if words[0] == "clock":
+        means[words[1]] = float(words[4])
+    elif words[0] == "budget":
+        name, side, direction, clock, delay = words[1:6]
+        budgets[direction, clock, side, float(delay)].append(name)
+    elif words[0] == "driver":
+        drivers[words[2]].append(words[1])
+    elif words[0] == "load":
+        load = words[1]
+if not means or not budgets or not drivers or load is None:
+    fail(f"{table_path} lacks clocks, budgets, drivers or the load")
+
+
+def groups(names):
+    """the objects that carry the names' budgets: ports, or the instance's pins for the ltf"""
+    at_pins = sorted(name for name in names if instance and name.startswith("ltf_"))
+    at_ports = sorted(name for name in names if name not in at_pins)
+    found = []
+    if at_ports:
+        found.append("[get_ports {" + " ".join(at_ports) + "}]")
+    if at_pins:
+        found.append("[get_pins {" + " ".join(f"{instance}/{name}" for name in at_pins) + "}]")
+    return found
+
+
+def ports(names):
+    return "[get_ports {" + " ".join(sorted(names)) + "}]"
+
+
+lines = [
+    "# Top-level constraints around mud, written by flow/handoff/write_top_sdc.py",
+    f"# from {sdc_path} and the port figures of one corner ({table_path}).",
+    "# Port delays count from the ideal clock edge at the block's pins: an input",
+    "# budget B is B + M and an output budget B is B - M, M being the mean clock",
+    "# arrival at the block's registers: "
+    + ", ".join(f"{clock} {mean:.1f} ps" for clock, mean in sorted(means.items())) + ".",
+    *copied,
+    "set_propagated_clock [all_clocks]",
+    *(f"set_driving_cell -lib_cell {cell} {ports([n for n in names if not (instance and n.startswith('ltf_'))])}"
+      for cell, names in sorted(drivers.items())),
+    f"set_load {load} [all_outputs]",
+]
+for (direction, clock, side, delay), names in sorted(budgets.items()):
+    if clock not in means:
+        fail(f"budget against unknown clock {clock}")
+    value = delay + means[clock] if direction == "input" else delay - means[clock]
+    for objects in groups(names):
+        lines.append(f"set_{direction}_delay -clock {clock} -{side} {value:.3f} {objects}")
+with open(out_path, "w") as out:
+    out.write("\n".join(lines) + "\n")
+print(f"write_top_sdc: {out_path} with {sum(map(len, budgets.values())) // 2} ports")
