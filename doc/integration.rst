@@ -635,17 +635,33 @@ The models leave out:
   1, 2, 3, 5, 10, 20, 40 and 80 fF, data slews of 5, 10, 15, 20, 30, 40, 80
   and 160 ps.
 
+Top timing trial
+----------------
+
+The abutment trial also times its top: the block beside the FFT stand-in,
+with the top constraint of each corner (``reports/top_ss.sdc``,
+``reports/top_ff.sdc``; the LTF budgets set at the stand-in's pins), once
+with the models and once with the block's netlist and SPEF, whose port nets
+are read as nets of the top, because OpenSTA does not annotate a net that
+crosses the block's edge from the block's own SPEF. The worst setup and hold
+of every interface agree: the models are nowhere better than flat by more
+than 0.1 ps, and pessimistic by as much as the table of Timing models gives
+for the inputs (run record: Hand-off views and abutment trial, models of
+release 1.0.1). The trial's own wires are not in this timing.
+
 Sign-off
 --------
 
-The views are those of release 1.0. Its final database passed the whole
-sign-off run with the release bars, SIGNOFF PASS with nothing pending (run
-record: Whole sign-off runs of the clean rebuild). Setup and hold are met in
-both modes at SS, TT and FF, clock slew is 50.8 ps at TT against 60 ps, port
-skew and every electrical limit are met, and every port meets a buffer. The
-specification's own port-register check of 30 ps passes.
+The views are those of release 1.0.1, whose final database is release
+1.0's. It passed the whole sign-off run with the release bars, SIGNOFF PASS
+with nothing pending (run record: Whole sign-off runs of the clean rebuild).
+Setup and hold are met in both modes at SS, TT and FF, clock slew is 50.8 ps
+at TT against 60 ps, port skew and every electrical limit are met, and every
+port meets a buffer. The specification's own port-register check of 30 ps
+passes. The models are checked against flat timing of the same database on
+every signal port (Timing models).
 
 Not covered by it: the abutment trial routed the hand-off LEF beside a
-stand-in of the FFT, but no top has yet been built, and the supply
-connection was not routed in the trial. The models' output hold at FF is
-optimistic (see Timing models), and the SRAM views are typical only.
+stand-in of the FFT and timed that top, but no top with the real FFT has
+been built, and the supply connection was not routed in the trial. The SRAM
+views are typical only.

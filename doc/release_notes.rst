@@ -1,6 +1,38 @@
 Manitoba-MUD release notes
 ==========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's design and final database with new hand-off
+views: no RTL, no constraint of the block and no stage up to
+``6_final.odb`` changed. Run record: "Hand-off views and abutment trial",
+section "Models of release 1.0.1" (``runs/abutment.rst``).
+
+- Timing models: an early and a late Liberty file at SS and at FF
+  (``mud_ss_early.lib``, ``mud_ss_late.lib``, ``mud_ff_early.lib``,
+  ``mud_ff_late.lib``), written by the project from the port figures of the
+  final netlist timed flat with its SPEF, the constraint's 5% derates, the
+  SRAMs' 10% and clock reconvergence pessimism removal. The early file is
+  read for min analysis and the late one for max; the top sets a derate of 1
+  on the instance and keeps clock uncertainty (integration notes, Timing
+  models). Release 1.0's models, one file a corner from
+  ``write_timing_model``, are withdrawn: against the same flat timing they
+  are optimistic on 5,584 of 5,592 figures, by up to 141.8 ps on output
+  hold.
+- ``make handoff`` compares the models with the flat block on every signal
+  port, rising and falling, setup and hold, at SS and FF (5,592 figures), and
+  fails on 1 ps of optimism or a missing figure. On the release database: no
+  figure optimistic by more than 0.2 ps; setup at SS pessimistic by at most
+  5.7 ps, input hold by up to 36.6 ps on the ports with long nets.
+- The abutment trial times its top with the models and with the flat block
+  under one top constraint a corner, and the worst slack of every interface
+  agrees; it runs the top's placement check, which passes the FFT in the
+  notch but checks no block against another and takes the bounding box for
+  standard cells (integration notes, Placement).
+- One LEF: the final stage writes the hand-off LEF, whose pins are open along
+  their tracks, and its floorplan check reads it; ``make handoff`` copies it.
+
 Release 1.0
 -----------
 
@@ -55,9 +87,12 @@ Known limits
 ------------
 
 - Clock insertion is 440.5 ps at SS, above the aim of about 400 ps.
-- The timing models are optimistic for output hold at FF by up to 69.6 ps
-  (``est_tvalid``), so hold at the registers that take the block's outputs
-  is timed flat.
+- The timing models' input pins are a capacitance range, which makes input
+  hold pessimistic by up to 36.6 ps at SS on the ports with long nets
+  (1.0.1); their figures hold for BUFx2_ASAP7_75t_R at the clock pins.
+- The LEF is a rectangle: the kit's technology LEF has no OVERLAP layer, so
+  the L's real extent is in the obstructions only, and the top's placement
+  check treats the notch as the block's (1.0.1).
 - The SRAM views are typical only, so paths through them are estimates.
 - DRC is judged by the sign-off deck on 111 of the die's 552 windows, which
   it samples; markers in rules that stock blocks break too are not judged.

@@ -227,3 +227,198 @@ the rest up to 24.5), so they are optimistic for output hold at FF by up to
 69.6 ps, against 41.5 ps for the database before the long-leaf repeaters.
 The models' mean register arrival of ``clk`` is 426.5 ps at SS and 270.4 ps
 at FF from an ideal edge at the pin.
+
+Models of release 1.0.1
+-----------------------
+
+The hand-off of release 1.0.1 changes no RTL, no constraint of the block and
+no stage up to ``6_final.odb``. Its views were made in the release build
+folder (the clean rebuild of ``signoff_4.rst``) by ``make final``, which
+redid only the LEF (the final stage's LEF is now the hand-off LEF), and then
+``make -j2 handoff`` at the working tree of f47f279, 20:10 to 20:27, beside
+the detailed route of the uninterrupted rebuild on twelve threads. The trial's
+timing and placement steps were then rerun as they were mended (below).
+
+Characterization. ``flow/handoff/timing_model.tcl`` took 16 minutes a
+corner, two sessions side by side, most of it in eight readings of the SPEF,
+one at each step of the sweep. The reading is needed: in the first version,
+which set the load on the outputs step by step without it, ``est_tvalid``'s
+setup slack at 5 fF was 269.797 ps against a fresh session's 269.300, and a
+load smaller than the one before left every slack unchanged (OpenSTA had
+reduced the nets' parasitics for the first load). With the reading, the
+sweep's 5 fF step gives 269.300 ps. The comparison of that first version
+failed on 469 figures (worst: ``est_tdata[0]`` setup 6.1 ps optimistic).
+
+Pin capacitance. With each input pin's capacitance the loads' and the
+wire's together, the comparison failed on 60 figures: every input's hold
+was optimistic by up to 4.3 ps (``scan_in[1]``) and its setup pessimistic by
+about as much. The top's BUFx2_ASAP7_75t_R drives the model's pin as one
+capacitor, while in the block it drives a resistive net whose effective
+capacitance is smaller, and the figures already hold the wire's delay. The
+pin's range now runs from the loads' capacitance alone (early) to the loads'
+and the wire's (late), and the comparison passes. The price is input hold
+pessimism on the long port nets (``scan_in[1]`` 8.9 fF of wire: 36.6 ps at
+SS).
+
+Comparison (``reports/compare.txt``)::
+
+   compare: 5592 figures, 0 failures (limit: 1 ps of optimism)
+
+The most pessimistic figure of each interface is in the integration notes'
+table; the most optimistic figure anywhere is +0.2 ps (outputs at FF). Setup
+at SS is pessimistic by at most 5.7 ps (``scan_in[1]``), against the aim of
+25 ps.
+
+The check seen to fail on release 1.0's models. ``compare.tcl`` and
+``compare.py`` were run on the models of ``signoff_4.rst``'s hand-off
+(``mud_ss.lib`` and ``mud_ff.lib``, one file for both analyses) against the
+same flat figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Figures optimistic by more than 1 ps
+     - Worst
+   * - release 1.0, derate 1 on the instance (as 1.0.1's models are timed)
+     - 5,584 of 5,592
+     - ``rst_n`` setup 440.0 ps at SS; output hold ``rpt_valid`` 141.8 ps
+       at SS, ``est_tvalid`` 137.6 ps
+   * - release 1.0, the top's 5% derates applied to its arcs
+     - 4,081 of 5,592
+     - ``rst_n`` setup 440.0 ps at SS; output hold ``apb_slverr`` 109.9 ps
+       at SS, ``rpt_valid`` 105.3 ps
+   * - release 1.0.1
+     - 0 of 5,592
+     - +0.2 ps
+
+The 440 ps of ``rst_n`` come from the writer's setup figure, which counts
+the clock's insertion, against a bound that ignores clock latency
+(``set_max_delay 1000 -ignore_clock_latency``); 1.0.1 takes that bound in
+place of the period. The second row was timed with a copy of
+``compare.tcl`` without the derate of 1, made for this run only.
+
+``ltf_tdata[127]``. Its input setup was 21.9 ps optimistic in the first
+comparison (views of 8de2cad), whose database is no longer at hand. The
+cause was the writer's single figure a pin, taken with an edge of no slew:
+a slower edge at the pin delays the data inside, and on the release
+database the LTF inputs' setup figures grow by 0.32 to 0.37 ps per ps of
+input slew (``ltf_tdata[127]``: 12.8 ps from a 5 ps to a 40 ps edge, at
+SS). 1.0.1's checks are tables over the data pin's slew.
+
+Early and late arcs. A Liberty cell of two pins was read in OpenSTA by hand
+(not committed): with two ``rising_edge`` groups of 100 and 50 ps between
+the same pins in one library, min and max paths both took 100 ps; with the
+100 ps group in a library read by ``read_liberty -max`` and the 50 ps group
+in one read by ``read_liberty -min``, the min path took 50 ps and the max
+path 100. The models are written as such a pair.
+
+Top timing trial (``abutment/timing.txt``). The trial's top netlist is timed
+with the models and with the block's netlist and SPEF under one top
+constraint a corner, the LTF budgets at the stand-in's pins. Its first run
+failed on six interfaces (input hold, the models up to 11.3 ps better than
+flat at ``rpt_ready``): the flat view had lost the wire of every port net,
+since OpenSTA took the block's SPEF, read with ``-path``, for the block's
+internal nets only (``report_parasitic_annotation``: 702 partially
+unannotated drivers; ``rpt_ready`` with 0 fF of wire for 9.9). The flat
+view now also reads the port nets written as nets of the top
+(``flow/handoff/port_nets.py``) and stops unless every driver is annotated
+whole; left without them, it stops with that error. The top's own wires are
+left out of both views. The trial then agrees:
+
+.. list-table:: Worst slack of each interface at the top, in ps
+   :header-rows: 1
+
+   * - Interface
+     - SS setup, flat / models
+     - SS hold, flat / models
+     - FF setup, flat / models
+     - FF hold, flat / models
+   * - LTF (at the stand-in's pins)
+     - 115.2 / 114.6
+     - 69.3 / 69.4
+     - 335.6 / 335.2
+     - 29.9 / 30.0
+   * - sideband
+     - 71.1 / 70.0
+     - 58.3 / 37.6
+     - 233.5 / 232.3
+     - 30.6 / 22.9
+   * - estimates
+     - 67.1 / 61.7
+     - 31.0 / 30.3
+     - 231.5 / 226.6
+     - 6.0 / 5.6
+   * - report
+     - 45.0 / 41.6
+     - 70.1 / 69.4
+     - 208.5 / 204.7
+     - 28.4 / 28.1
+   * - APB
+     - 3388.8 / 3388.0
+     - 48.3 / 41.6
+     - 3571.9 / 3571.2
+     - 18.2 / 15.7
+   * - scan
+     - 124.8 / 122.3
+     - 66.8 / 49.6
+     - 301.3 / 299.0
+     - 36.8 / 30.2
+   * - reset
+     - 500.5 / 500.3
+     - no figure
+     - 693.0 / 692.9
+     - no figure
+
+The models are nowhere better than flat by more than 0.1 ps (LTF hold at
+SS). Every check meets its budget at the top.
+
+Placement check at the top (``abutment/placement.txt``). The trial's top got
+standard cell rows over its whole die, so that ``check_placement`` can run
+(without rows it stops: DPL-0012, no rows found). Its report, as written::
+
+   placement kit: stand-in in the notch: check_placement passed
+   placement kit: stand-in on the lower arm: check_placement passed
+   placement kit: cell in the L: check_placement failed (DPL-0033)
+   placement kit: cell in the notch, no stand-in: check_placement failed (DPL-0033)
+   placement overlap: stand-in in the notch: check_placement passed
+   placement overlap: stand-in on the lower arm: check_placement passed
+   placement overlap: cell in the L: check_placement failed (DPL-0033)
+   placement overlap: cell in the notch, no stand-in: check_placement passed
+
+The two failures with the kit's technology LEF say ``probe
+(BUFx2_ASAP7_75t_R) overlaps block (mud)``. "kit" is the kit's technology
+LEF and the hand-off LEF; "overlap" a copy of the technology LEF with its
+commented ``LAYER OVERLAP`` restored and a copy of the hand-off LEF with the
+L's two rectangles on that layer, both made in the trial's folder by
+``flow/handoff/overlap_views.py``. The hand-off LEF with the OVERLAP shapes,
+read with the kit's own technology LEF, gives ``ODB-0176 undefined layer
+(OVERLAP) referenced`` and the shapes are dropped. The integration notes
+give what this asks of the integrator.
+
+One LEF. ``make final`` writes ``build/mud/mud.lef`` with
+``flow/handoff/write_lef.py``, the writer that opens each pin's way in, and
+the floorplan check reads it; ``make handoff`` copies it and runs the LEF
+check on it (704 pins, 1,222 obstructions, 0 failures; the final stage's
+former LEF had 745). The floorplan check now accepts an opening only within
+two pitches of a pin's track, and failed on the LEF with its first M3
+obstruction removed: ``lef leaves 1 parts of the L open on M3 away from its
+pins``.
+
+Read back::
+
+   readback: mud_ff_early with 712 pins and 1023 arc sets
+   readback: mud_ff_late with 712 pins and 1023 arc sets
+   readback: mud_ss_early with 712 pins and 1023 arc sets
+   readback: mud_ss_late with 712 pins and 1023 arc sets
+   readback: mud_top links the model and times 2 paths through it
+   readback: mud.v with 73374 instances and 702 ports
+   readback: mud_ss.spef and mud_func.sdc, setup slack at SS 8.9 ps
+   readback: mud_shift.sdc
+   read_gds: build/mud/handoff/mud.gds, top cell mud, 162 cells, 220.320 x 230.580 um
+   check_lef: build/mud/handoff/mud.lef, 704 pins, 1222 obstructions, 0 failures
+   check_routes: 702 nets, 702 routed, 0 open, 0 violations
+
+Not covered: the top's own wires in the timing trial (above); a top driver
+other than BUFx2_ASAP7_75t_R at the clock pins; the shift mode's arcs are
+the function characterization's (the integration notes say why).

@@ -30,7 +30,14 @@ if {$view eq "flat"} {
   link_design trial
   read_spef -path block $handoff/mud_$corner.spef
   read_spef $trial/port_nets_$corner.spef
-  report_parasitic_annotation -report_unannotated
+  # every driver's net is annotated whole, or the flat view is not the block
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "trial: the flat view's parasitics are incomplete"
+  }
 } else {
   read_liberty -min $handoff/mud_${corner}_early.lib
   read_liberty -max $handoff/mud_${corner}_late.lib
