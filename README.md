@@ -69,7 +69,7 @@ was written after that run, at the commit that records it.
 | DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, routing 0 violations | `runs/signoff_4.rst` |
 | detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads; one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst` |
 | scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
-| hand-off | views read back, abutment with the FFT | `make handoff` on the release database writes and reads back every view; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
+| hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 | CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef) | `runs/route_5.rst` |
 
 ## What is closed and what is open
@@ -89,7 +89,9 @@ Closed:
 - the route patch stage, which mends a marker that the router leaves by one committed metal rectangle and checks the marker's box before and after (`flow/route_patch.tcl`, `runs/route_5.rst`);
 - sign-off: `SIGNOFF PASS` with `--release`, nothing pending, and `runs/signoff.csv` recorded from the same database (`runs/signoff_4.rst`);
 - the hand-off views of the release database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`);
-- release 1.0 (`doc/release_notes.rst`).
+- timing models that are never optimistic by more than 1 ps against flat timing of the final netlist with the block's derates and reconvergence pessimism removal: an early and a late Liberty file a corner, checked by `make handoff` on every signal port, and timed at the trial's top against the flat block (`runs/abutment.rst`, integration notes);
+- one LEF: the final stage writes the hand-off LEF and the floorplan check reads it;
+- release 1.0 and release 1.0.1 (`doc/release_notes.rst`).
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
 
@@ -97,7 +99,8 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - an ECO that adds cells cannot be routed within a session: the router then works over the whole die (two hold buffers in the clean rebuild: 377 markers 12 minutes into the first pass; one clock repeater earlier: stopped after 3 h 28 min, `runs/eco.rst`). Only threshold swaps and metal patches are cheap;
 - the route patch list belongs to one route: after a new detailed route its rows stop the stage unless the same markers come back, and a new marker needs a new row, found by a whole sign-off run;
 - the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
-- the timing models are optimistic for output hold at FF by up to 69.6 ps (`est_tvalid`), so the integration notes ask for output hold to be timed flat (`runs/abutment.rst`);
+- the timing models' input pins carry a capacitance range (the loads alone for early paths, loads and wire for late ones), which keeps them from optimism but makes input hold pessimistic by up to 36.6 ps at SS on the ports with long nets; their figures hold for BUFx2_ASAP7_75t_R driving the clock pins, and the top's own wires were left out of the top timing trial (`runs/abutment.rst`);
+- the LEF is the bounding box: the kit's technology LEF has its OVERLAP layer commented out, so the L's extent is in the obstructions only, and the top's placement check (which checks no block against another) reports a standard cell in the notch as overlapping `mud` (integration notes, Placement);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
 - CI: 19 min 27 s for `make ci` in a rehearsal beside synthesis and placement, 27 min 39 s beside a sign-off run on twelve threads; the 20-minute aim holds only on a lightly loaded machine. Synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part;
 - one uninterrupted `make signoff` of 02505ef from an empty build folder has not been run: the release build ran its later stages at the commits that changed them (see Status).
@@ -115,7 +118,7 @@ Debian packages it uses.
 | `make ci` | the test command: model tests, four-state reset check, clock gating rules on the RTL, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan check, and sign-off's early run on the placed database |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement and scan stitch, under `build/mud/` |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed routes, and the ECO, route patch, fill, GDS and LEF |
-| `make handoff` | the integrator's views from the final database, each read back, the models against flat timing, and the abutment trial |
+| `make handoff` | the integrator's views from the final database, each read back; the timing models, checked against flat timing on every signal port; the abutment trial with its placement check and top timing |
 | `make -k signoff` | everything up to the final database, then the whole sign-off run and each of the project's own checks on it (`-k` runs every check even after one fails) |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` from the reference model |
 | `signoff run signoff/mud.toml --only design,bench` | the testbench's twelve runs on the RTL |
@@ -131,6 +134,6 @@ Debian packages it uses.
 | `tests/cases/` | cases written by the model (generated, see `doc/model.rst`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages, the route patch list, the notch pin order and the hand-off rules (`flow/handoff/`) |
-| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the LEF writer, the net length by kind and the router markers by region and cell family |
+| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the net length by kind and the router markers by region and cell family |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | run table and records |
