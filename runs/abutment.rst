@@ -419,6 +419,14 @@ Read back::
    check_lef: build/mud/handoff/mud.lef, 704 pins, 1222 obstructions, 0 failures
    check_routes: 702 nets, 702 routed, 0 open, 0 violations
 
+Clean checkout. ``make -j2 handoff HANDOFF=build/mud/handoff-clean`` ran in
+a clean clone of f0dda41 with an empty HOME, its build folder the release
+build folder, from 20:45 to 21:01 (15 min 42 s, beside the detailed route of
+the uninterrupted rebuild). Every target passed (``compare: 5592 figures, 0
+failures``, ``trial_compare: 0 failures``, the read-back above), and the four
+models, ``compare.txt`` and ``timing.txt`` are the same files, byte for byte,
+as those of the run above.
+
 Not covered: the top's own wires in the timing trial (above); a top driver
 other than BUFx2_ASAP7_75t_R at the clock pins; the shift mode's arcs are
 the function characterization's (the integration notes say why).
