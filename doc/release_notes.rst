@@ -32,6 +32,11 @@ section "Models of release 1.0.1" (``runs/abutment.rst``).
   standard cells (integration notes, Placement).
 - One LEF: the final stage writes the hand-off LEF, whose pins are open along
   their tracks, and its floorplan check reads it; ``make handoff`` copies it.
+- Rebuilt without a stop: ``make -k signoff`` from a clean clone of 93995fe
+  on an empty build folder, 2 h 59 min 31 s, SIGNOFF PASS and every own
+  check passed; the final database is release 1.0's byte for byte
+  (``runs/signoff_5.rst``). The design and flow of 1.0.1 are those of
+  8e6718a, whose changes since 93995fe are the hand-off rules and documents.
 
 Release 1.0
 -----------

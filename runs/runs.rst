@@ -290,3 +290,13 @@ given where the run reached the stage that measures them.
      - 0 router, 0 routing, 0 DRC, LVS pass
      - 57.4% of the L
      - ``route_5.rst``, ``signoff_4.rst``
+   * - uninterrupted rebuild and hand-off of release 1.0.1
+     - 93995fe, empty build folder, clean clone; hand-off at 8e6718a
+     - ``make -k signoff`` without a stop, 2 h 59 min 31 s: synthesis to sign-off run and own checks, SIGNOFF PASS; then ``make handoff``
+     - +9.0 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+3.8 ps at FF)
+     - 0
+     - 0 router, 0 routing, 0 DRC, LVS pass; final database equal to the release's
+     - 57.4% of the L
+     - ``signoff_5.rst``, ``abutment.rst``

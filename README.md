@@ -15,18 +15,20 @@ L-shaped outline around the slice's FFT.
 The layout above is the routed final database of release 1.0 (bank N top
 left, bank E bottom right, the FFT's notch in purple).
 
-**Status: signed off, release 1.0.** `make -k signoff` rebuilt the design
-from a clean clone on an empty build folder. Its stages ran at the commits
-that changed them as the build went: synthesis to detailed route at
-069d91e, the ECO stage at a6092be, then the route patch and final stages at
-02505ef, after its whole sign-off run found one routing marker that the
-router had missed. `make` redoes a stage only when its inputs' content
-changes, so a build of 02505ef makes the same stages; one uninterrupted
-`make signoff` of 02505ef from an empty folder has not been run.
-`signoff run signoff/mud.toml --release` on the final database ended in
+**Status: signed off, release 1.0.1.** Release 1.0.1 is release 1.0's
+design and final database with new hand-off views: timing models that are
+never optimistic against the block's own sign-off timing, checked by
+`make handoff` on every signal port, and one LEF. `make -k signoff` ran
+without a stop from a clean clone of 93995fe on an empty build folder in
+2 h 59 min 31 s and ended in `SIGNOFF PASS mud: 28 passed` with every own
+check passing; its final database is the release database byte for byte
+(`runs/signoff_5.rst`). The commits after 93995fe change only the hand-off
+rules, documents and records, none an input of a stage of `make signoff`;
+`make handoff` then ran in that clone at 8e6718a. The release run,
+`signoff run signoff/mud.toml --release` on the same database, ended in
 `SIGNOFF PASS mud: 29 passed` with nothing pending (`runs/signoff_4.rst`).
-The release's design and flow are those of 02505ef; the commits after it
-hold records and documents. Setup and hold are met in
+The design and flow of release 1.0.1 are those of 8e6718a; the commits
+after it hold records and documents. Setup and hold are met in
 both modes at SS, TT and FF (setup +9.0 ps at SS, hold +3.8 ps at FF),
 clock slew is 50.8 ps at TT against 60 ps, and routing, DRC, LVS, IR drop,
 power, equivalence, rtl pairing, the bench, gate-level simulation, coverage
@@ -42,8 +44,11 @@ from a report, a review or a failing test, given in its commit.
 Each figure comes from the run named beside it, whose record gives its
 commit. The sign-off figures are from the release run (`runs/signoff_4.rst`)
 on the database that `make -k signoff` and `make final` built on an empty
-build folder from a clean clone (design and flow of 02505ef). This README
-was written after that run, at the commit that records it.
+build folder from a clean clone (design and flow of 02505ef). The
+uninterrupted rebuild of `runs/signoff_5.rst` (93995fe) built the same
+database and gave every figure of this table again; that record compares
+them row by row. This README was written after that run, at the commit that
+records it.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
@@ -67,7 +72,7 @@ was written after that run, at the commit that records it.
 | static IR drop | at most 3% per rail | 1.16% (8.09 mV) | `runs/signoff_4.rst` |
 | signals on M1 to M7, supply to M9 | | signals on M2 to M7, 460,720 um; supply to M9 | `runs/signoff_4.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, routing 0 violations | `runs/signoff_4.rst` |
-| detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads; one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst` |
+| detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads (1 h 22 min in the uninterrupted rebuild); one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst`, `runs/signoff_5.rst` |
 | scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 | CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef) | `runs/route_5.rst` |
@@ -84,7 +89,7 @@ Closed:
 - synthesis that keeps the RTL's register names, so that the rtl check pairs every register;
 - hold-only exceptions in shift, each with its reason, that keep the clk-pclk crossings bounded, with the functional inputs held at 0 in that mode;
 - clock slew: a repeater halfway to any register clock pin over 70 um from its leaf buffer, put in by the clock tree stage, brought the worst clock-pin slew at TT from 68.4 to 50.8 ps (`runs/cts_slew.rst`);
-- a full rebuild from a clean clone on an empty build folder with `make -k signoff`, through synthesis, placement, clock tree, routes, ECO, route patch, fill, GDS and LEF (`runs/route_5.rst`);
+- a full rebuild from a clean clone on an empty build folder with `make -k signoff`, through synthesis, placement, clock tree, routes, ECO, route patch, fill, GDS and LEF (`runs/route_5.rst`), and one without a stop, whose sign-off run and own checks pass and whose final database is the release database byte for byte (`runs/signoff_5.rst`, 2 h 59 min 31 s);
 - the ECO stage mends hold by threshold swaps and adds buffers only where hold is negative, so it routes nothing when swaps suffice;
 - the route patch stage, which mends a marker that the router leaves by one committed metal rectangle and checks the marker's box before and after (`flow/route_patch.tcl`, `runs/route_5.rst`);
 - sign-off: `SIGNOFF PASS` with `--release`, nothing pending, and `runs/signoff.csv` recorded from the same database (`runs/signoff_4.rst`);
@@ -103,7 +108,6 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the LEF is the bounding box: the kit's technology LEF has its OVERLAP layer commented out, so the L's extent is in the obstructions only, and the top's placement check (which checks no block against another) reports a standard cell in the notch as overlapping `mud` (integration notes, Placement);
 - mutants 91 and 98 are caught only by the gating rules, which run on the RTL in CI because the sign-off bench may not reach into the design; mutants 7, 29 and 107 change no port or register that the documents define (`doc/verification.rst`);
 - CI: 19 min 27 s for `make ci` in a rehearsal beside synthesis and placement, 27 min 39 s beside a sign-off run on twelve threads; the 20-minute aim holds only on a lightly loaded machine. Synthesis (about 5 minutes) and timing-driven placement (about 12 minutes) are its longest part;
-- one uninterrupted `make signoff` of 02505ef from an empty build folder has not been run: the release build ran its later stages at the commits that changed them (see Status).
 
 ## Use
 
