@@ -170,6 +170,21 @@ Against the README's table
 Hand-off
 --------
 
-``make -j2 handoff`` in the same clone at 8e6718a wrote and checked every
-view of the rebuilt database; see the hand-off paragraph below, written
-when it ended.
+The clone was checked out at 8e6718a 25 s after the sign-off target ended,
+and ``make -j2 handoff`` ran from 22:22:52 to 22:37:39 (14 min 47 s), so
+the two targets took 3 h 14 min 43 s from the empty folder. Every target
+passed::
+
+   compare: 5592 figures, 0 failures (limit: 1 ps of optimism)
+   trial_compare: 0 failures (limit: 1 ps of optimism)
+   check_lef: build/mud/handoff/mud.lef, 704 pins, 1222 obstructions, 0 failures
+   check_routes: 702 nets, 702 routed, 0 open, 0 violations
+   readback: mud.v with 73374 instances and 702 ports
+   readback: mud_ss.spef and mud_func.sdc, setup slack at SS 8.9 ps
+   read_gds: build/mud/handoff/mud.gds, top cell mud, 162 cells, 220.320 x 230.580 um
+
+and the placement check's eight lines are those of ``abutment.rst``. The
+four models, the LEF, both SDC files, ``compare.txt``, the trial's
+``timing.txt`` and ``placement.txt`` are the same files, byte for byte, as
+those written on the release database (``abutment.rst``, models of release
+1.0.1).
