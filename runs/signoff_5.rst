@@ -188,3 +188,13 @@ four models, the LEF, both SDC files, ``compare.txt``, the trial's
 ``timing.txt`` and ``placement.txt`` are the same files, byte for byte, as
 those written on the release database (``abutment.rst``, models of release
 1.0.1).
+
+CI rehearsal
+------------
+
+``.ci/run`` in a clean clone of f8bee6b with an empty HOME, from 22:31 to
+22:53, its first six minutes beside the hand-off above: ``make ci`` passed
+in 21 min 32 s (model tests, four-state reset, the gating rules' twelve
+runs, sign-off's lock, design, bench, coverage and mutants, the flow through
+placement with its floorplan check, and the early sign-off run).
+

@@ -75,7 +75,7 @@ records it.
 | detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads (1 h 22 min in the uninterrupted rebuild); one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst`, `runs/signoff_5.rst` |
 | scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
-| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef) | `runs/route_5.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff` | `runs/route_5.rst`, `runs/signoff_5.rst` |
 
 ## What is closed and what is open
 
