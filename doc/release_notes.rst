@@ -37,8 +37,13 @@ removed), placed the new cells with every other cell locked, and routed
 only the 220 nets whose pins changed. ``signoff run
 signoff/mud_errors_clear.toml --release`` on that database ended in
 SIGNOFF PASS (30 passed) with the ``[frozen]`` checks and the ECO's goals
-met, and the project's own checks pass on it. The uninterrupted rebuild of the 1.1 commit
-and the tag are still to come, so release 1.1 is not yet released.
+met, and the project's own checks pass on it. ``make -k signoff`` and
+``make handoff`` ran without a stop from a clean clone of e80e20b, release
+1.1's design and flow, on an empty build folder: release 1.0's and the
+ECO's sign-off configurations both ended in SIGNOFF PASS on the databases
+that make rebuilt, every own check and every hand-off check passed, and
+every figure came out again (run record: "Uninterrupted rebuild of release
+1.1", ``runs/signoff_6.rst``). Release 1.1 is tagged v1.1.
 
 Release 1.0.1
 -------------

@@ -325,4 +325,5 @@ Not run
 The uninterrupted rebuild of the 1.1 commit from a clean clone on an empty
 build folder (release 1.0's database, the ECO, both sign-off runs, the own
 checks and the hand-off) and release 1.0's configuration on the rebuilt
-database were not run in this session.
+database were not run with the runs above. They ran later from a clean clone
+of e80e20b (``signoff_6.rst``) and gave the figures of this record again.

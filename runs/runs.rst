@@ -320,3 +320,13 @@ given where the run reached the stage that measures them.
      - 0 routing, 0 DRC, LVS pass; SIGNOFF PASS (29 passed; 30 with ``--release``)
      - 57.4% of the L
      - ``eco_errors_clear.rst``
+   * - uninterrupted rebuild and hand-off of release 1.1
+     - e80e20b, empty build folder, clean clone
+     - ``make -k signoff`` without a stop, 2 h 1 min 28 s: release 1.0's database, its sign-off run and own checks, the ECO, its sign-off run and own checks, both SIGNOFF PASS; then ``make handoff`` (19 min 18 s)
+     - +9.0; ECO +8.9 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+3.8 ps at FF)
+     - 0
+     - 0 router, 0 routing, 0 DRC, LVS pass on both databases
+     - 57.4% of the L
+     - ``signoff_6.rst``

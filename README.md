@@ -15,8 +15,8 @@ L-shaped outline around the slice's FFT.
 The layout above is the routed final database of release 1.0 (bank N top
 left, bank E bottom right, the FFT's notch in purple).
 
-**Status: release 1.0.1 signed off; release 1.1 built as an ECO, sign-off
-run passes.** Release 1.0.1 is release 1.0's design and final database
+**Status: release 1.0.1 signed off; release 1.1 signed off and rebuilt
+without a stop from a clean clone of its commit.** Release 1.0.1 is release 1.0's design and final database
 with new hand-off views: timing models that are never optimistic against
 the block's own sign-off timing, checked by `make handoff` on every signal
 port, and one LEF. `make -k signoff` ran without a stop from a clean clone
@@ -46,9 +46,15 @@ and the project's own checks all pass on it; `make handoff` writes and checks
 its views, and its LEF is 1.0.1's byte for byte. The release run, `signoff run
 signoff/mud_errors_clear.toml --release`, on the same database ended in
 `SIGNOFF PASS mud_errors_clear: 30 passed` with nothing pending, the record
-check included. The uninterrupted rebuild of the 1.1 commit (release 1.0's
-database, the ECO, both sign-off runs, the own checks and the hand-off) and
-the tag v1.1 are still to come.
+check included. `make -k signoff` and then `make handoff` ran without a
+stop from a clean clone of e80e20b (release 1.1's design and flow) on an
+empty build folder, in 2 h 1 min 28 s and 19 min 18 s on the present
+machine: release 1.0's configuration gave `SIGNOFF PASS mud: 28 passed` on
+the database that make rebuilt, the ECO's gave `SIGNOFF PASS
+mud_errors_clear: 29 passed`, every own check passed on both databases, the
+hand-off checks passed, and every figure of this README came out again
+(`runs/signoff_6.rst`). Release 1.1 is tagged v1.1; its design and flow are
+those of e80e20b, and the commits after it are records.
 
 The RTL is frozen at commit 8de2cad. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit. Release
@@ -65,8 +71,10 @@ uninterrupted rebuild of `runs/signoff_5.rst` (93995fe) built the same
 database and gave every figure of this table again; that record compares
 them row by row. The rows of the ECO and of release 1.1's hand-off come from
 the ECO's build on the release database with the flow of ababed1
-(`runs/eco_errors_clear.rst`), not yet from a clean rebuild. This README was
-written after those runs, at the commit that records them.
+(`runs/eco_errors_clear.rst`); the uninterrupted rebuild of e80e20b
+(`runs/signoff_6.rst`) gave them again, and gave every other row again on
+the database that it rebuilt. This README was written after those runs, at
+the commit that records them.
 
 | Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
@@ -90,11 +98,11 @@ written after those runs, at the commit that records them.
 | static IR drop | at most 3% per rail | 1.16% (8.09 mV) | `runs/signoff_4.rst` |
 | signals on M1 to M7, supply to M9 | | signals on M2 to M7, 460,720 um; supply to M9 | `runs/signoff_4.rst` |
 | DRC and LVS | no class beyond a stock block's | DRC 0 (deck on 111 of 552 windows), LVS pass, routing 0 violations | `runs/signoff_4.rst` |
-| detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads (1 h 22 min in the uninterrupted rebuild); one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst`, `runs/signoff_5.rst` |
+| detailed route | | 0 markers after 18 passes, 1 h 38 min on twelve threads (1 h 22 min in the uninterrupted rebuild of 1.0.1; 30 min 17 s on the faster machine of the rebuild of 1.1); one corner spacing that the router missed, mended by the route patch stage | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/signoff_6.rst` |
 | scan | eight chains | 1,288 and 7 x 1,287 flops, lockup latch on chain 7; shift simulation with random D and ENA passes on the final netlist | `runs/signoff_4.rst`, `doc/verification.rst` |
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
-| ECO of release 1.1 | local route, goals from the cone comparison, `[frozen]` ports, pins, pin order, outline, clock tree, placement | 34 registers changed; cells added 88 (goal 112), removed 60 (goal 60), nets rerouted 280 (goal 338); 220 nets routed in two passes with every other wire held; frozen passes with the 60 removed cells excepted | `runs/eco_errors_clear.rst` |
-| hand-off of release 1.1 | views read back, models never optimistic, LEF unchanged | `make handoff` on the ECO's database: 16,776 model figures, none optimistic by more than 0.2 ps; abutment, placement check and top timing trial pass; LEF equal to 1.0.1's byte for byte | `runs/eco_errors_clear.rst` |
+| ECO of release 1.1 | local route, goals from the cone comparison, `[frozen]` ports, pins, pin order, outline, clock tree, placement | 34 registers changed; cells added 88 (goal 112), removed 60 (goal 60), nets rerouted 280 (goal 338); 220 nets routed in two passes with every other wire held; frozen passes with the 60 removed cells excepted; the ECO stage after synthesis took about 25 minutes on eight threads, and 11 min 7 s in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
+| hand-off of release 1.1 | views read back, models never optimistic, LEF unchanged | `make handoff` on the ECO's database: 16,776 model figures, none optimistic by more than 0.2 ps; abutment, placement check and top timing trial pass; LEF equal to 1.0.1's byte for byte; the same in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
 | CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst` |
 
 ## What is closed and what is open
@@ -116,7 +124,8 @@ Closed:
 - the hand-off views of the release database, the committed notch pin order and the abutment trial (`make handoff`, `runs/abutment.rst`);
 - timing models that are never optimistic by more than 1 ps against flat timing of the final netlist with the block's derates and reconvergence pessimism removal: an early and a late Liberty file a corner, checked by `make handoff` on every signal port, and timed at the trial's top against the flat block (`runs/abutment.rst`, integration notes);
 - one LEF: the final stage writes the hand-off LEF and the floorplan check reads it;
-- release 1.0 and release 1.0.1 (`doc/release_notes.rst`);
+- release 1.0, release 1.0.1 and release 1.1 (`doc/release_notes.rst`);
+- the uninterrupted rebuild of release 1.1's commit: `make -k signoff` and `make handoff` from a clean clone of e80e20b on an empty build folder, both sign-off configurations passing, every own check passing on both databases, every README figure again (`runs/signoff_6.rst`);
 - the model check at both ends of the models' tables (input slew 5 and 160 ps, load 1 and 80 fF) as well as with BUFx2 and 5 fF, at SS and FF: 16,776 figures on the release database, none optimistic by more than 0.2 ps (integration notes, Timing models);
 - functional ECOs on a routed database: `make eco` proves which registers a patch changes, patches their cones in, places the new cells with every other cell locked, and routes only the nets whose pins changed, with every other wire held, checked against the release database by the router's rule check (`runs/eco_errors_clear.rst`);
 - release 1.1's change: RTL and bench patches, the interface manual, the review table's cases E1 to E5 and the verification plan; the patched bench passes on the patched RTL and fails on 1.0's; the ECO's function groups run in CI.
@@ -124,7 +133,7 @@ Closed:
 Open (none of these is a sign-off item; `signoff/pending` is empty):
 
 - clock insertion is 440.5 ps at SS against the aim of about 400 ps; the tree keeps the builder's delay chains below the datapath gate (`runs/clock_tree.rst`);
-- release 1.1: the uninterrupted rebuild of its commit (`make -k signoff` and `make handoff` from a clean clone on an empty build folder), release 1.0's configuration on the database that it rebuilds, and the tag v1.1 are still to come; every 1.1 figure here is from the ECO built on the release database of the earlier rebuild;
+- the databases of the earlier release builds were lost with their machine, so the final database of the rebuild of 1.1 was compared with them by the recorded figures (all 28 equal) and the router's marker counts, not byte for byte; its sha256 prefixes are in `runs/signoff_6.rst` for the next rebuild;
 - the ECO route's own check judges only markers between two nets; markers of one net (a wire against a supply stripe, a pin or a cell's obstruction) are left to sign-off, because the release database has 95 such markers of the router's check over the same box and passes sign-off (`runs/eco_errors_clear.rst`);
 - the ECO's hold step judges on placement parasitics, which read hold worse than the route does (rdata[0] -65.7 ps before the delay cells); it put in ten delay cells where the routed figures might have needed fewer;
 - the ECO's database is read back from DEF, which keeps no global connection rules (restored from `flow/pdn.tcl`) and no other data of the database alone; sign-off's `frozen` check compares it with release 1.0's;
