@@ -191,10 +191,15 @@ these cases.
      - A cleared field loads the event of that cycle and reads 1. A field
        that is not cleared adds its event as usual.
      - release 1.1 bench run ``test=registers``, error field part (the end of a refused response and a
-       trigger error at one edge, swept a cycle at a time across a write that
-       clears the trigger errors and across one that clears the refused
-       count). A clear that drops the event of its own cycle is not told
-       from one a cycle later (Manitoba-MUD verification, Not checked).
+       trigger error at the header's edge, swept a cycle at a time across a
+       write that clears the trigger errors and across one that clears the
+       refused count), and the two-field sweep, in which one write clears
+       the trigger errors and the framing, refused or abort count. The end
+       of a response is counted one edge after the last trigger error, so
+       the two cleared fields are compared one step apart, and a field that
+       drops the event of its own cycle fails. A copy in which every field
+       drops it is not told from a clear one cycle later (Manitoba-MUD
+       verification, Not checked).
    * - E3
      - A byte with only its top bit set (0x80) clears nothing when the clear
        tests bit 0 or the whole byte.

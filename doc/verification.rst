@@ -230,7 +230,13 @@ Runs
        errors, and this pair is moved a cycle at a time against a write that
        clears the trigger errors, then against one that clears the refused
        count. The cleared field must rise from 0 to its full count by at most
-       one a cycle, and every other field must count every event.
+       one a cycle, and every other field must count every event. Then one
+       write clears two fields: a held framing, refused or aborted response
+       ending with three trigger errors is moved against a write of
+       0x00FF00FF, 0x00FFFF00 or 0xFFFF0000. The end of a response is counted
+       one edge after the last trigger error, so the end's field must read 1
+       at offset o - 1 exactly when the trigger errors read 1 or more at
+       offset o.
        ``presetn`` falls at each of 12 ``pclk`` edges from four before a
        write of 0x00018000, and after each the two selected fields are
        cleared or neither is, each outcome at least once. Writes while
@@ -442,9 +448,17 @@ because the bench cannot see the cycle in which the register file performs an
 access. For the same reason the profile write in the cycle of ``trig_start``
 is found by the sweep and not aimed at directly, and the error field part of
 the release 1.1 ``registers`` run moves the events across a clear of
-``ERRORS`` a cycle at a time. A clear that drops the event of its own cycle
-then reads like a clear one cycle later, so a copy of the RTL in which the
-trigger-error field loads zero on a clear passes that run. An ``LTF_SIGN``
+``ERRORS`` a cycle at a time. A field that drops the event of its own cycle
+is caught against the other field of the same write, but a copy in which
+every field of ``ERRORS`` drops it passes. At the ports that copy is a
+register file that performs every clear one ``clk`` edge later, because the
+interface manual fixes the timing of an access at the ports only to its wait
+states and no document gives the ``clk`` cycle in which a counted event
+falls. The two-field check takes the one-edge lag between the last trigger
+error and the count of a response's end from the sequencer, and no document
+states it, so a register file that counts the end at another edge would fail
+the check. ``RESPONSES`` has no second field, so a clear of it that drops
+its own cycle's event is not told apart either. An ``LTF_SIGN``
 write during a decode is not made. The RESPONSES counter does not wrap in any
 run. Scan and power are checked by the sign-off flow and the project's own
 scripts, not by this bench. Clock gating is judged only on the RTL, by
@@ -499,3 +513,18 @@ the interface manual defines.
        the gate passes that edge, which loads the datapath's reset values, and
        an idle datapath already holds them. ``make ci-gates`` catches it in
        every run.
+
+Hand-made mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change to ``ERRORS`` has its own mutants, as patches in
+``eco/errors_clear/mutants`` applied on the patched copy. ``make
+eco-check-mutants`` (``scripts/eco_mutants``) builds each with Verilator,
+runs ``+test=registers`` and fails unless each one ends in ``BENCH FAIL``,
+except those listed with a reason in the folder's ``survivors`` file, which
+must pass. The fifteen are one field at a time loading zero on a clear (four),
+every field doing so, the byte lanes reversed and rotated, the byte's OR
+replaced by an AND, by bit 0 and by bit 7, two fields swapped, the whole
+clear kept on field 0 and on field 3, and two wrong ``ID`` values. Only
+``every_field`` is listed (Not checked). The check runs in ``make signoff``
+and not in CI, where its fifteen builds would take about seven minutes.

@@ -319,6 +319,110 @@ function groups took 1 min 45 s of it::
    PASS  bench        16 of 16 items passed, 104 s
    ci-eco-function ends at 02:38:53
 
+One clear of two fields
+-----------------------
+
+The error field part of ``registers`` moved the events of two fields across
+a write that clears one of them, so a clear that drops the event of its own
+cycle read like a correct clear one cycle later. The bench patch now adds a
+sweep in which one write clears two fields, once for each field that ends a
+response: framing with the trigger errors (0x00FF00FF), refused with the
+trigger errors (0x00FFFF00) and abort with the trigger errors (0xFFFF0000).
+Framing, refused and abort counts all come from the end of a response, so
+no two of them fall at one edge, and only a trigger error can stand beside
+one of them. Each response is held with its header up, so that the header
+is taken at the edge of the last of three trigger errors, and that pair is
+moved a cycle at a time against a write started at a fixed ``pclk`` edge.
+The held framing response sends no beat after its error, and the abort
+falls in capture.
+
+The two events do not reach the counters at one edge. A probe of the
+counter inputs over all twelve runs, in a scratch copy of the bench that
+was not kept, found the end of a response counted
+exactly one edge after the last trigger error (37 such pairs in
+``registers``), and never at the same edge. The sequencer registers the end
+count at the edge that returns it to idle, and in that cycle a
+``trig_start`` is accepted and not counted as an error. The check therefore
+compares the two cleared fields one offset apart: the end's field must read
+1 at offset o - 1 exactly when the trigger errors read 1 or more at offset
+o. A literal check that the two agree at the same offset failed on the
+patched RTL in every pair and passed the copies it was meant to catch, so
+it was not kept. In all three pairs the clear meets the end at offset 4 and
+the last trigger error at offset 5. The ``registers`` run grows from 41,043
+to 44,147 cycles and from 75 to 99 responses, and runs in about 2 s built
+at ``-O0``.
+
+Fifteen hand-made mutants now live as patches in
+``eco/errors_clear/mutants``, applied on the patched copy by
+``scripts/eco_mutants`` (``make eco-check-mutants``, part of ``make
+signoff``). The first ``BENCH FAIL`` line of each, from ``make
+eco-check-mutants`` on the patched bench (6 min 55 s, three builds at a
+time):
+
+.. list-table:: hand-made mutants against the patched bench
+   :header-rows: 1
+
+   * - Mutant
+     - First failure
+   * - ``one_field_0`` (framing loads zero on a clear)
+     - edge 39879: framing field read 0 after a clear at offset 4 and trigger error field 1 at offset 5
+   * - ``one_field_1`` (refused)
+     - edge 40871: refused field read 0 after a clear at offset 4 and trigger error field 1 at offset 5
+   * - ``one_field_2`` (trigger errors)
+     - edge 39975: framing field read 1 after a clear at offset 4 and trigger error field 0 at offset 5
+   * - ``one_field_3`` (abort)
+     - edge 41751: abort field read 0 after a clear at offset 4 and trigger error field 1 at offset 5
+   * - ``lane_reversed``, ``lane_rotated``
+     - edge 20967: read of 0x00c gave 0x00040101, expected 0x01040100
+   * - ``byte_and``, ``bit_seven``
+     - edge 20967: read of 0x00c gave 0x01040101, expected 0x01040100
+   * - ``bit_zero``
+     - edge 34143: ERRORS after a write of 0x00000080: 0x017b0201, expected 0x017b0200
+   * - ``fields_swapped`` (refused and trigger errors)
+     - edge 34527: ERRORS after a write of 0x00008000: 0x01000201, expected 0x017b0001
+   * - ``whole_clear_0``
+     - edge 33871: ERRORS after a write of zero: 0x01030100, expected 0x01030101
+   * - ``whole_clear_3``
+     - edge 20967: read of 0x00c gave 0x00040100, expected 0x01040100
+   * - ``identity_old``, ``identity_other``
+     - edge 1455: read of 0x000 gave 0x4d554401 (0x4d554403), expected 0x4d554402
+   * - ``every_field`` (all four load zero)
+     - passes, listed in ``eco/errors_clear/mutants/survivors``
+
+The ten mutants of the first bench patch were not kept as files, so they
+were made again from their description above. The script fails on a mutant
+that survives without being listed, on a listed one that is caught and on a
+run with no verdict. It was seen to fail on a folder holding a patch that
+changes only a comment (``no_change: SURVIVES``) and ``one_field_2`` listed
+as a survivor (``caught, but listed as a survivor``).
+
+``every_field`` is a register file that performs every clear of
+``ERRORS`` one ``clk`` edge later and keeps the event of that cycle. The
+interface manual counts the answer's ``clk`` edges from the request inside
+the block and fixes the timing at the ports only to the wait states, and no
+document gives the ``clk`` cycle in which a counted event falls, so the
+ports cannot tell the two apart. The pair check also writes down the
+one-edge lag of the end counts, which no document states, so a register
+file that counts the end of a response at another edge fails it
+(verification plan, Not checked).
+
+Sign-off of the function groups on the patched copy, with its own output
+folder::
+
+   signoff run signoff/mud_errors_clear.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco_function
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 248 s
+   PASS  coverage     3 of 3 items passed, 249 s
+   PASS  mutants      2 of 2 items passed, 455 s
+   SIGNOFF PARTIAL mud_errors_clear (not signed off): 5 passed
+
+The draw's survivors are those of the 1.1 record (7, 29, 91, 99 and 108).
+``rtl/``, ``tb/``, the RTL patch and every stage are unchanged. The bench
+patch is an input only of the patched copy's step, whose output
+``sources.done`` is empty, and synthesis sums the patched RTL, which does
+not change, so no synthesis or layout step is redone.
+
 Not run
 -------
 

@@ -1,17 +1,18 @@
 --- a/tb/mud_tb.sv
 +++ b/tb/mud_tb.sv
-@@ -15,8 +15,9 @@
+@@ -15,8 +15,10 @@
    localparam int APB_CLEAR_EDGES = 4;
    localparam int APB_WAIT_STATES = 3;
    localparam int GATE_SETTLE = 8;
 +  localparam int MEET_ERRORS = 3;
++  localparam int END_COUNT_LAG = 1;
  
 -  localparam logic [31:0] ID_VALUE = 32'h4D55_4401;
 +  localparam logic [31:0] ID_VALUE = 32'h4D55_4402;
    localparam logic [31:0] CFG_RESET = 32'h1040_FF11;
    localparam logic [31:0] CFG_WRITABLE = 32'hFFF1_FF77;
  
-@@ -485,10 +486,10 @@
+@@ -485,10 +487,10 @@
    task automatic model_write(input logic [11:0] address, input logic [31:0] data);
      if (address == 12'h008) count_ok = '0;
      else if (address == 12'h00C) begin
@@ -26,7 +27,7 @@
      end
      else if (address >= 12'h020 && address <= 12'h03C && address[1:0] == 2'd0) model_sign[address[4:2]] = data;
      else if (address >= 12'h100 && address <= 12'h13C && address[1:0] == 2'd0) begin
-@@ -2000,6 +2001,279 @@
+@@ -2000,6 +2002,365 @@
      check_all_registers();
    endtask
  
@@ -61,6 +62,33 @@
 +    trigger_in(1, 3);
 +    wait_accepted(count + 1);
 +    while (!rpt_valid) sync_clk();
++  endtask
++
++  // an abort in capture and a framing error also end with a header alone, held the same way
++  task automatic start_abort();
++    int count;
++    count = responses_accepted;
++    describe(-1);
++    next_send_ltf = 1'b0;
++    rpt_ready_mode = READY_LOW;
++    trigger_in(1, 0);
++    wait_accepted(count + 1);
++    abort_at_edge = clock_edge + 4;
++    while (!rpt_valid) sync_clk();
++  endtask
++
++  // no beat follows the framing error, so that the trigger errors may come as soon as the header is up
++  task automatic start_framing(input int slot);
++    int count;
++    count = responses_accepted;
++    describe(slot);
++    next_ltf_beats = 31;
++    next_framing_beat = 30;
++    next_framing_set = 1'b1;
++    rpt_ready_mode = READY_LOW;
++    trigger_in(1, case_profile[slot]);
++    wait_accepted(count + 1);
++    while (!rpt_valid || ltf_queue.size() > 0) sync_clk();
 +  endtask
 +
 +  task automatic held_refusal(input int errors, input bit write, input logic [31:0] data);
@@ -113,14 +141,17 @@
 +    read_errors($sformatf("a write of 0x%08h", data));
 +  endtask
 +
-+  // the bench cannot see the cycle of the clear, so the refused response's end and its last trigger error,
-+  // both at one edge, are moved a cycle at a time against a write started at a fixed pclk edge
-+  task automatic clear_across_events(input logic [31:0] data, input int offset, output logic [31:0] value);
++  // the bench cannot see the cycle of the clear, so the end of a held response and its last trigger error,
++  // both at the edge that takes the header, are moved a cycle at a time against a write started at a fixed pclk edge
++  task automatic clear_across_events(input int slot, input logic [3:0] status, input logic [31:0] data, input int offset,
++                                     output logic [31:0] value);
 +    logic [31:0] unused;
 +    bit          error;
 +    bit          ended;
 +    longint      last_edge;
-+    start_refusal();
++    if (status == STATUS_ABORTED) start_abort();
++    else if (status == STATUS_FRAMING) start_framing(slot);
++    else start_refusal();
 +    sync_pclk();
 +    fork
 +      apb_transfer(12'h00C, 1'b1, data, unused, error, ended);
@@ -137,7 +168,7 @@
 +    join
 +    if (!ended || error) fail($sformatf("write of 0x%08h to ERRORS at offset %0d failed", data, offset));
 +    wait_idle();
-+    expect_status(STATUS_REFUSED);
++    expect_status(status);
 +    register_read(12'h00C, value, error);
 +    if (error) fail("read of ERRORS ended with apb_slverr");
 +  endtask
@@ -156,7 +187,7 @@
 +    met = -1;
 +    fill_errors(slot);
 +    for (int offset = 0; offset < 64 && previous < full; offset++) begin
-+      clear_across_events(data, offset, value);
++      clear_across_events(slot, STATUS_REFUSED, data, offset, value);
 +      expected = errors_value();
 +      reading = int'(value[8 * field +: 8]);
 +      if ((value & ~data) != (expected & ~data))
@@ -170,6 +201,57 @@
 +    end
 +    if (previous != full || met < 0) fail($sformatf("the clear of field %0d never landed before its events in the sweep", field));
 +    else $display("error_fields: field %0d reads 1 after a clear at offset %0d, where it meets its last event", field, met);
++  endtask
++
++  function automatic string field_name(input int field);
++    string names [4] = '{"framing", "refused", "trigger error", "abort"};
++    return names[field];
++  endfunction
++
++  // one write clears the trigger errors and the field of the response's end. the end reaches the counters
++  // END_COUNT_LAG edges after the last trigger error, never at the same edge, so the end's field must rise
++  // exactly that many offsets before the trigger errors do; a field that drops the event of its own cycle rises late
++  task automatic sweep_pair(input int slot, input logic [3:0] status, input int field);
++    logic [31:0] data;
++    logic [31:0] value;
++    logic [31:0] expected;
++    int          ending [64];
++    int          errors;
++    int          previous;
++    int          met;
++    data = (32'h0000_00FF << (8 * field)) | 32'h00FF_0000;
++    previous = -1;
++    met = -1;
++    fill_errors(slot);
++    for (int offset = 0; offset < 64 && previous < MEET_ERRORS; offset++) begin
++      clear_across_events(slot, status, data, offset, value);
++      expected = errors_value();
++      ending[offset] = int'(value[8 * field +: 8]);
++      errors = int'(value[23:16]);
++      if ((value & ~data) != (expected & ~data))
++        fail($sformatf("ERRORS 0x%08h after a write of 0x%08h at offset %0d, expected 0x%08h outside fields %0d and 2",
++                       value, data, offset, expected, field));
++
++      // each field alone
++      if (ending[offset] > 1 || (offset == 0 && ending[offset] != 0) || (offset > 0 && ending[offset] < ending[offset - 1]))
++        fail($sformatf("%s field read %0d after a clear at offset %0d, and %0d at the offset before", field_name(field),
++                       ending[offset], offset, (offset > 0) ? ending[offset - 1] : -1));
++      if (errors > MEET_ERRORS || (previous < 0 && errors != 0) || (previous >= 0 && errors != previous && errors != previous + 1))
++        fail($sformatf("trigger error field read %0d after a clear at offset %0d, and %0d at the offset before", errors, offset,
++                       previous));
++
++      // the two fields against each other
++      if (offset >= END_COUNT_LAG && (ending[offset - END_COUNT_LAG] == 1) != (errors > 0))
++        fail($sformatf("%s field read %0d after a clear at offset %0d and trigger error field %0d at offset %0d, one write of 0x%08h clearing both",
++                       field_name(field), ending[offset - END_COUNT_LAG], offset - END_COUNT_LAG, errors, offset, data));
++      if (errors > 0 && met < 0) met = offset;
++      take_errors((value & data) | (expected & ~data));
++      previous = errors;
++    end
++    if (previous != MEET_ERRORS || met < END_COUNT_LAG)
++      fail($sformatf("the clear of the %s and trigger error fields never landed before their events in the sweep", field_name(field)));
++    else $display("error_fields: one clear of fields %0d and 2 meets the end at offset %0d and the last trigger error at offset %0d",
++                  field, met - END_COUNT_LAG, met);
 +  endtask
 +
 +  // either the whole write takes effect or none of it, and the APB reset itself keeps the counts
@@ -259,6 +341,11 @@
 +    sweep_clear(single, 2, MEET_ERRORS);
 +    sweep_clear(single, 1, 1);
 +
++    // one clear of two fields whose events are an edge apart
++    sweep_pair(single, STATUS_FRAMING, 0);
++    sweep_pair(single, STATUS_REFUSED, 1);
++    sweep_pair(single, STATUS_ABORTED, 3);
++
 +    clear_across_apb_reset();
 +    read_errors("the APB reset sweep");
 +
@@ -306,7 +393,7 @@
    // a silent response has zero sums, so its angles take two cycles each and end before the presence test,
    // and it follows a present stream so that a flag left from that response would show
    task automatic run_silent();
-@@ -2110,7 +2384,10 @@
+@@ -2110,7 +2471,10 @@
      else if (test_name == "core_reset") run_core_reset();
      else if (test_name == "apb_reset") run_apb_reset();
      else if (test_name == "abort") run_abort();

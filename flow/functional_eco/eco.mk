@@ -103,7 +103,7 @@ eco-signoff: eco-signoff-run eco-checks
 eco-signoff-run: eco
 	signoff run signoff/mud_$(ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-ECO_CHECKS = eco-check-scan eco-check-xcheck eco-check-ports eco-check-utilization eco-check-slvt eco-check-ungated eco-check-power
+ECO_CHECKS = eco-check-scan eco-check-xcheck eco-check-mutants eco-check-ports eco-check-utilization eco-check-slvt eco-check-ungated eco-check-power
 .PHONY: $(ECO_CHECKS)
 eco-checks: $(ECO_CHECKS)
 
@@ -112,6 +112,10 @@ eco-check-scan: eco
 
 eco-check-xcheck: eco-sources
 	scripts/xcheck $(ECO_BUILD)/rtl
+
+# the eco's hand-made mutants against its bench, three builds at a time
+eco-check-mutants: eco-sources
+	scripts/eco_mutants $(ECO_BUILD) eco/$(ECO)/mutants 3
 
 eco-check-ports: eco
 	scripts/port_clocks $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef
