@@ -45,6 +45,15 @@ that make rebuilt, every own check and every hand-off check passed, and
 every figure came out again (run record: "Uninterrupted rebuild of release
 1.1", ``runs/signoff_6.rst``). Release 1.1 is tagged v1.1.
 
+Release 1.1's bench is now that of commit 4aea88f. It adds a sweep in which
+one write clears the trigger errors together with the framing, refused or
+abort count, so that a field which drops the event counted in the cycle of
+its clear fails against the other field of the same write. The design, the
+RTL patch and the database are unchanged, so the tag stays on the release
+as built. A register file in which every field drops that event is still
+not told from one that clears a ``clk`` edge later (Manitoba-MUD
+verification, Not checked).
+
 Release 1.0.1
 -------------
 

@@ -330,3 +330,13 @@ given where the run reached the stage that measures them.
      - 0 router, 0 routing, 0 DRC, LVS pass on both databases
      - 57.4% of the L
      - ``signoff_6.rst``
+   * - rebuild of release 1.1, then the two-field bench on the built ECO
+     - b1c9e96 then 4aea88f, empty build folder, clean clone
+     - ``make -k signoff`` without a stop, 3 h 55 min 7 s beside other work; both final databases equal to those of ``signoff_6.rst`` byte for byte; then ``make eco`` (patched copy only) and ``make -k eco-signoff`` with the new bench
+     - +9.0; ECO +8.9 (sign-off)
+     - 0.0
+     - met in both modes at SS, TT and FF (+3.8 ps at FF)
+     - 0
+     - 0 router, 0 routing, 0 DRC, LVS pass on both databases
+     - 57.4% of the L
+     - ``signoff_7.rst``

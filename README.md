@@ -54,7 +54,18 @@ the database that make rebuilt, the ECO's gave `SIGNOFF PASS
 mud_errors_clear: 29 passed`, every own check passed on both databases, the
 hand-off checks passed, and every figure of this README came out again
 (`runs/signoff_6.rst`). Release 1.1 is tagged v1.1; its design and flow are
-those of e80e20b, and the commits after it are records.
+those of e80e20b, and the commits after it are records and bench work. A
+second rebuild on a new machine, from a clean clone of b1c9e96, gave both
+final databases again byte for byte and both SIGNOFF PASS lines
+(`runs/signoff_7.rst`).
+
+Release 1.1's bench is that of commit 4aea88f, which adds a sweep in which
+one write clears two fields of `ERRORS`; the design, the RTL patch and every
+stage are unchanged, so the release's database and its tag stay as they are.
+A copy in which one field drops the event counted in the cycle of its clear
+now fails the bench, and fifteen hand-made mutants of the change run in
+`make signoff` (`make eco-check-mutants`, `runs/eco_errors_clear.rst`, section
+"One clear of two fields").
 
 The RTL is frozen at commit 8de2cad. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit. Release
@@ -103,7 +114,7 @@ the commit that records them.
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 | ECO of release 1.1 | local route, goals from the cone comparison, `[frozen]` ports, pins, pin order, outline, clock tree, placement | 34 registers changed; cells added 88 (goal 112), removed 60 (goal 60), nets rerouted 280 (goal 338); 220 nets routed in two passes with every other wire held; frozen passes with the 60 removed cells excepted; the ECO stage after synthesis took about 25 minutes on eight threads, and 11 min 7 s in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
 | hand-off of release 1.1 | views read back, models never optimistic, LEF unchanged | `make handoff` on the ECO's database: 16,776 model figures, none optimistic by more than 0.2 ps; abutment, placement check and top timing trial pass; LEF equal to 1.0.1's byte for byte; the same in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
-| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads; 19 min 24 s for `.ci/run` at 4aea88f with an empty HOME, beside a sign-off run on eight threads | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst`, `runs/signoff_7.rst` |
 
 ## What is closed and what is open
 
@@ -129,6 +140,7 @@ Closed:
 - the model check at both ends of the models' tables (input slew 5 and 160 ps, load 1 and 80 fF) as well as with BUFx2 and 5 fF, at SS and FF: 16,776 figures on the release database, none optimistic by more than 0.2 ps (integration notes, Timing models);
 - functional ECOs on a routed database: `make eco` proves which registers a patch changes, patches their cones in, places the new cells with every other cell locked, and routes only the nets whose pins changed, with every other wire held, checked against the release database by the router's rule check (`runs/eco_errors_clear.rst`);
 - release 1.1's change: RTL and bench patches, the interface manual, the review table's cases E1 to E5 and the verification plan; the patched bench passes on the patched RTL and fails on 1.0's; the ECO's function groups run in CI.
+- the two-field clear sweep of release 1.1's bench (commit 4aea88f): one write clears the trigger errors and the framing, refused or abort count, so each of the four copies in which one field loads zero on a clear fails; all fourteen hand-made mutants that the documents define are caught (`make eco-check-mutants`), and the ECO's function groups pass with coverage and mutants (`runs/eco_errors_clear.rst`);
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
 
@@ -137,7 +149,7 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the ECO route's own check judges only markers between two nets; markers of one net (a wire against a supply stripe, a pin or a cell's obstruction) are left to sign-off, because the release database has 95 such markers of the router's check over the same box and passes sign-off (`runs/eco_errors_clear.rst`);
 - the ECO's hold step judges on placement parasitics, which read hold worse than the route does (rdata[0] -65.7 ps before the delay cells); it put in ten delay cells where the routed figures might have needed fewer;
 - the ECO's database is read back from DEF, which keeps no global connection rules (restored from `flow/pdn.tcl`) and no other data of the database alone; sign-off's `frozen` check compares it with release 1.0's;
-- the bench does not tell a clear that drops the event of its own cycle from one a cycle later, so a copy of the RTL whose trigger-error field loads zero on a clear passes (verification plan, Not checked);
+- a copy in which every field of `ERRORS` drops the event of its clear's cycle reads at the ports like a clear one `clk` edge later and passes the bench, as does a clear of `RESPONSES` that drops it; the two-field check takes the one-edge lag between the last trigger error and the count of a response's end from the RTL, which no document states (verification plan, Not checked);
 - the ECO stage of the release flow (`flow/eco.tcl`, hold buffers after the detailed route) still routes over the whole die when it adds cells (`runs/eco.rst`); the functional ECO flow's held route is not yet used there;
 - the route patch list belongs to one route: after a new detailed route its rows stop the stage unless the same markers come back, and a new marker needs a new row, found by a whole sign-off run;
 - the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
@@ -161,7 +173,7 @@ Debian packages it uses.
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed routes, and the ECO, route patch, fill, GDS and LEF |
 | `make eco` | the ECO of release 1.1 on release 1.0's final database, under `build/errors_clear/`: the patched copy of the RTL and bench, its synthesis, the cone comparison, the patch, placement and hold, the route of the touched nets in checked passes, fill, GDS and LEF (`ECO=` names another patch set in `eco/`) |
 | `make handoff` | the integrator's views from a final database (release 1.1's by default, `HANDOFF_SOURCE=build/mud` for 1.0.1), each read back; the timing models, checked against flat timing on every signal port at three drive and load cases; the abutment trial with its placement check and top timing |
-| `make -k signoff` | release 1.0's final database, then the ECO's, the whole sign-off run of each configuration and each of the project's own checks on both (`-k` runs every check even after one fails) |
+| `make -k signoff` | release 1.0's final database, then the ECO's, the whole sign-off run of each configuration, each of the project's own checks on both and the ECO's hand-made mutants (`-k` runs every check even after one fails) |
 | `python3 model/make_cases.py` | rewrites the test cases in `tests/cases/` from the reference model |
 | `signoff run signoff/mud.toml --only design,bench` | the testbench's twelve runs on the RTL |
 
@@ -171,12 +183,12 @@ Debian packages it uses.
 | --- | --- |
 | `doc/` | specification, interface manual, floorplan, model, verification, design review, integration notes, release notes |
 | `rtl/` | SystemVerilog, top `mud` (release 1.0, frozen) |
-| `eco/` | release 1.1's change as patches to `rtl/` and `tb/`, and the description of the patched design |
+| `eco/` | release 1.1's change as patches to `rtl/` and `tb/`, the description of the patched design, and the change's hand-made mutants with the one listed survivor |
 | `tb/` | self-checking testbench and the four-state reset bench |
 | `model/` | bit-exact reference model, case generator and its tests |
 | `tests/cases/` | cases written by the model (generated, see `doc/model.rst`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages, the route patch list, the notch pin order, the hand-off rules (`flow/handoff/`) and the functional ECO flow (`flow/functional_eco/`) |
-| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks), the net length by kind and the router markers by region and cell family |
+| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks, the ECO's hand-made mutants), the net length by kind and the router markers by region and cell family |
 | `signoff/` | sign-off configurations of release 1.0 (`mud.toml`) and of the ECO (`mud_errors_clear.toml`), the specification's locked limits, open items |
 | `runs/` | run table and records |
