@@ -5,7 +5,7 @@ The machine came up new with an empty ``/var/cache``. ``make -k signoff
 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` ran without a stop in a clean clone
 of b1c9e96 (release 1.1's design and flow, as at e80e20b) on an empty build
 folder, from 17:55:19 to 21:50:26 on 22 December: 3 h 55 min 7 s. The bench
-work of the same session, its Verilator builds and a CI rehearsal ran beside
+work on the two-field sweep, its Verilator builds and a CI rehearsal ran beside
 it, so the stages took longer than in ``signoff_6.rst``: the detailed route
 took 1 h 20 min 17 s on twelve threads, against 30 min 17 s there, with the
 same marker count after every pass (15032, 1103, 481, 10, 2, 2, then 1 for
