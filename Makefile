@@ -149,7 +149,7 @@ $(eval $(call inputs,cts,$(BUILD)/3_3_repair.odb flow/corners.tcl flow/figures.t
 $(eval $(call inputs,grt,$(BUILD)/4_1_cts.odb flow/corners.tcl flow/figures.tcl flow/scan_common.tcl flow/global_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,drt,$(BUILD)/5_1_grt.odb flow/corners.tcl flow/detail_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,spef,$(BUILD)/5_2_route.odb flow/corners.tcl flow/eco_extract.tcl))
-$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/corners.tcl flow/figures.tcl flow/eco.tcl flow/port_registers.tcl \
+$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/corners.tcl flow/figures.tcl flow/eco.tcl flow/port_registers.tcl flow/scan_common.tcl \
   flow/eco_route/read_wires.tcl flow/eco_route/check.sh flow/functional_eco/route.py flow/functional_eco/read_route.tcl \
   flow/functional_eco/check_route.tcl flow/functional_eco/compare_drc.py flow/functional_eco/route_passes.sh constraints/mud_func.sdc))
 $(eval $(call inputs,patch,$(BUILD)/5_3_eco.odb))

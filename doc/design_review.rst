@@ -304,9 +304,13 @@ The plan's review raised these cases.
      - A port register's clock moves with the new tree beyond the 30 ps
        check.
      - medium
-     - The gates of port registers go to their best tap once the tap passes
-       end, and the post-route stage swaps the clock buffer of a late port
-       register to a faster threshold.
+     - The gates of port registers go to their best tap once the tree is
+       otherwise final. Then a gate whose worst port register lies over
+       20 ps off the mean at either corner, early at one, gets a trim
+       buffer, and a leaf whose port registers lie over 18 ps late at SS
+       becomes a BUFx12f, each only where the worst register comes nearer
+       (third attempt). The post-route stage swaps the clock buffer of a
+       late port register to a faster threshold.
      - ``make check-ports``; sign-off ``clocks`` (port skew)
    * - G5
      - Full-load standard-cell power falls while the idle and two-stream
@@ -322,3 +326,29 @@ The plan's review raised these cases.
      - The post-route stage routes only the nets that it touches and checks
        them against the routed database with the router's rule check.
      - the post-route stage's own check; sign-off ``routing`` and ``drc``
+   * - G7
+     - A small chain stage changes the delay of its chain, so that gates on
+       its taps drift off the mean after the passes have judged them.
+     - medium
+     - Only stages that drive nothing but the next stage become BUFx6f, once
+       the loads stand, before the port-gate steps. On the second attempt's
+       tree this moved register offsets by -2.1 to +4.4 ps; a BUFx4f (up to
+       25 ps) and every stage a BUFx6f (up to 29 ps) were refused.
+     - ``scripts/tree_report`` at the tree stage (spread, port registers);
+       ``make check-ports``; sign-off ``slack``
+   * - G8
+     - Many free flops on one tap drive long wires, and the last clock pin
+       goes over the 60 ps slew limit (0.03 ps over at TT in the first
+       attempt).
+     - medium
+     - The free flops get leaf buffers of their own, one for each group
+       within 25 um, moved by the passes like gates.
+     - sign-off ``clocks`` (slew at every corner)
+   * - G9
+     - A hold repair must delay the D pin of a dont_touch lockup latch and
+       stops (RSZ-3009, no loads specified).
+     - medium
+     - The latches are freed from dont_touch during every hold repair, with
+       the other latch cells barred, and marked again after it.
+     - the tree, global-route and post-route stages run to their end;
+       ``make check-scan`` (the latches stay DLLx1)

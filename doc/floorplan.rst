@@ -363,23 +363,33 @@ gate, deepest first, to the tap of its own source tree (the buffers below its
 parent gate or below the root) that puts the mean of its registers at the mean
 of all registers, which is where the port budgets count from. A micron of
 extra clock wire counts as 0.2 ps in the choice, because long stubs load the
-delay chains that other gates hang on. Free flops of the root go to the tap
-nearest the mean. Six passes are run, and a gate or flop within 8 ps of the
-mean stays where it is. A move is made only where the chosen tap cuts the
-error by at least those 8 ps, and from the third pass on only errors over
-16 ps are moved, so that taps whose loads shift by a few ps do not swing
-gates back and forth. A gate or flop still more than 12 ps early gets a
-BUFx12f in front of its clock pin, beside it, once per round, for at most
-ten rounds. Each bank gate
-is then moved to the tap that clocks its macros 50 ps before the mean, which
-covers their 50 ps hold with the launching flop's own delay. A free flop that
-feeds a gate's enable is moved earlier only where that enable misses setup.
-Chain buffers left without a load are removed.
+delay chains that other gates hang on. The free flops of the root (23
+reset and handshake flops in two groups about 50 um apart) are put on leaf
+buffers of their own, one BUFx6f for each set within 25 um of a first
+flop, and the passes move those buffers like gates, so that no single tap
+drives long wires to all of them. Six passes are run, and a gate or leaf
+within 8 ps of the mean stays where it is. A move is made only where the
+chosen tap cuts the error by at least those 8 ps, and from the third pass
+on only errors over 16 ps are moved, so that taps whose loads shift by a
+few ps do not swing gates back and forth. A gate or free-flop leaf still
+more than 12 ps early gets a BUFx4f in front of its clock pin, beside it,
+once per round, for at most ten rounds. Each bank gate is then moved to the
+tap that clocks its macros 50 ps before the mean, which covers their 50 ps
+hold with the launching flop's own delay. Chain buffers left without a load
+are removed. A chain stage that then drives only the next stage becomes a
+BUFx6f, which gives about the delay of the BUFx12f into the next stage's
+input for half its energy; the chains of the root toggle every cycle.
 
 Once the tree is otherwise final, each gate whose port registers lie more
 than 8 ps off the mean on average goes to its best tap once more, and back
 if that made it worse, in two rounds. Gates of gates stay, since their move
-shifts the mean itself.
+shifts the mean itself. Those moves judge the slow corner. Two steps then
+judge both corners by the sign-off's own measure (midway between early and
+late), on the worst port register: a gate whose port registers lie more
+than 20 ps off the mean at either corner and early at one of them gets a
+BUFx4f in front of its clock pin, and a leaf whose port registers lie more
+than 18 ps late at SS becomes a BUFx12f; each keeps its change only where
+the worst port register comes nearer the mean.
 
 ``scan_en`` is held by case analysis in both modes, so the repair would leave
 its 10,556 pins on one net. The flow frees it after the tree, so that
@@ -387,7 +397,11 @@ its 10,556 pins on one net. The flow frees it after the tree, so that
 are barred everywhere else as weak drivers. It runs twice at the tree stage
 and at global route: to 5 ps on every endpoint, then to 15 ps (10 at global
 route) with the scan links inside one clock gate held by dont_touch, since
-such a link shares its clock path down to the gate.
+such a link shares its clock path down to the gate. During every hold
+repair the lockup latches are freed from dont_touch and the other latch
+cells are barred instead, because the repair leaves the pins of a
+dont_touch cell out of the loads it may delay and stopped with RSZ-3009
+when a latch's D pin needed a delay cell.
 
 Routing
 -------

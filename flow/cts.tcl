@@ -215,8 +215,50 @@ foreach net [$block getNets] {
     puts "leaf [$net getName]: [llength $group] register clock pins over 70 um from its buffer go to a second leaf buffer"
   }
 }
-global_connect
 puts "second leaf buffers: $repeaters"
+
+# free flops on leaf buffers
+# the passes below used to move each free flop of the root on its own, and
+# in the first attempt of release 1.2 put all 23 of them on one delay chain
+# tap, 14 to 42 um from its buffer: the farthest clock pin reached 60.03 ps
+# of slew at TT after routing, where sign-off allows 60 ps. the free flops
+# lie in two groups about 50 um apart, so each set of free flops within 25
+# um of a first one gets a leaf buffer of its own at its centre, fed from
+# that flop's leaf, and the passes move the buffer's input like a gate's.
+set free_limit [expr {25 * $dbu}]
+set free_buffers {}
+set rest $free_flops
+while {[llength $rest]} {
+  lassign [[$block findInst [lindex $rest 0]] getLocation] fx fy
+  set group {}
+  set others {}
+  foreach name $rest {
+    lassign [[$block findInst $name] getLocation] x y
+    if {abs($x - $fx) + abs($y - $fy) <= $free_limit} { lappend group $name } else { lappend others $name }
+  }
+  set rest $others
+  set index [expr {[llength $free_buffers] + 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] clkbuf_free_$index]
+  [$buffer findITerm A] connect [[[$block findInst [lindex $group 0]] findITerm CLK] getNet]
+  set net [odb::dbNet_create $block clknet_free_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set xs 0.0
+  set ys 0.0
+  foreach name $group {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$block findInst $name] getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  $buffer setLocation [expr {round($xs / [llength $group])}] [expr {round($ys / [llength $group])}]
+  $buffer setPlacementStatus PLACED
+  lappend free_buffers [$buffer getName]
+  puts "free flops: [llength $group] on leaf buffer [$buffer getName]"
+}
+global_connect
 
 # clock ports
 # a strong buffer at each clock pin drives the wire to the root of the tree,
@@ -282,6 +324,8 @@ proc tree_taps {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    # the free flops' own leaves are loads of the passes, not taps
+    if {[string match clkbuf_free_* [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     lappend taps $output [arrival [$inst getName]/Y]
     lappend taps {*}[tree_taps $output]
@@ -295,8 +339,8 @@ proc tree_taps {net} {
 # mean register. each gate is moved, deepest first, to the tap of its own
 # source tree (the buffers below its parent gate or the root) that puts the
 # mean of its registers at the mean of all, which the port budgets count
-# from. the free flops of the root go to the tap nearest that mean. the
-# passes repeat until the tap loads settle.
+# from. the leaf buffers of the root's free flops go to the tap nearest
+# that mean. the passes repeat until the tap loads settle.
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -448,9 +492,10 @@ foreach pass {1 2 3 4 5 6} {
       lappend loads [$inst findITerm CLK] [expr {[mean_arrival $pins] - $mean}]
     }
     if {$depth == 0} {
-      foreach flop $free_flops {
-        lappend loads [[$block findInst $flop] findITerm CLK] \
-          [expr {[arrival $flop/CLK] - $mean}]
+      foreach name $free_buffers {
+        set inst [$block findInst $name]
+        lappend loads [$inst findITerm A] \
+          [expr {[mean_arrival [registers_below [[$inst findITerm Y] getNet]]] - $mean}]
       }
     }
     foreach {clock error} $loads {
@@ -482,8 +527,10 @@ foreach pass {1 2 3 4 5 6} {
 }
 
 # early stragglers
-# a gate or flop with no later tap near it stays early. a buffer is put in
-# front of its clock pin, beside it, as many times as it stays over 12 ps early.
+# a gate or free flop leaf with no later tap near it stays early. a buffer
+# is put in front of its clock pin, beside it, as many times as it stays
+# over 12 ps early. the buffer is a BUFx4f: the 29 BUFx12f that did this in
+# the first attempt of release 1.2 took 0.2 mW at TT, each driving one pin.
 set mean [mean_arrival $registers]
 set trimmed 0
 foreach round {1 2 3 4 5 6 7 8 9 10} {
@@ -495,15 +542,16 @@ foreach round {1 2 3 4 5 6 7 8 9 10} {
       if {$pins ne "" && [mean_arrival $pins] - $mean < -12} { lappend late_pins $name/CLK }
     }
   }
-  foreach flop $free_flops {
-    if {[arrival $flop/CLK] - $mean < -12} { lappend late_pins $flop/CLK }
+  foreach name $free_buffers {
+    set pins [registers_below [[[$block findInst $name] findITerm Y] getNet]]
+    if {[mean_arrival $pins] - $mean < -12} { lappend late_pins $name/A }
   }
   if {$late_pins eq ""} break
   foreach pin $late_pins {
     set inst [$block findInst [file dirname $pin]]
     lassign [$inst getLocation] x y
     incr trimmed
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
   }
@@ -560,6 +608,37 @@ while 1 {
 puts "unloaded clock buffers removed: $removed"
 estimate_parasitics -placement
 
+# small chain stages
+# the builder makes its delay chains of the one buffer in its list, and the
+# chains of the root toggle every cycle: in the first attempt of release 1.2
+# the 118 chain buffers of clk took 1.13 mW of the 3.75 mW of clock power at
+# TT. once the loads stand, a stage that drives only the next stage becomes
+# a BUFx6f, which into the next stage's input gives about the delay of a
+# BUFx12f for half its internal energy and half its input capacitance. on
+# the second attempt's tree database this moved the registers by -4.8 to
+# +1.8 ps and their offsets from the mean by -2.1 to +4.4 ps, where a
+# BUFx4f moved the offsets by up to 25 ps. with every stage a BUFx4f from
+# the start, the loads that the passes hung on the stages slowed the chains
+# and the passes swung from 115 to 365 ps off the mean; every chain stage a
+# BUFx6f at the end moved the offsets by up to 29 ps. the port gates are
+# judged after this.
+set stage_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set small_stages 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+  }
+  if {[llength $loads] != 1 || ![string match delaybuf_* [lindex $loads 0]]} continue
+  $inst swapMaster $stage_master
+  incr small_stages
+}
+estimate_parasitics -placement
+puts "chain stages on BUFx6f: $small_stages"
+
 # port gates
 # the passes and the edits after them can leave a gate of port registers off
 # the mean, and the port budgets count from the mean: in the first attempt
@@ -609,6 +688,117 @@ foreach round {1 2} {
   }
 }
 
+# port gates early at the fast corner
+# the tap moves above judge the slow corner. on the third attempt's tree the
+# control copy gate's best tap left its 64 trigger registers 11 ps early on
+# average at SS and up to 29.1 ps early at FF, where the port-register check
+# allows 30 ps at both corners. so a gate whose port registers lie more than
+# 20 ps off the mean at either corner, early at one of them, gets a BUFx4f
+# in front of its clock pin, and keeps it only if that brings its worst
+# register at the worse corner nearer the mean. the offsets are the
+# sign-off's own measure, midway between early and late, as the
+# port-register check reads them.
+proc corner_offsets {pins means} {
+  # the path iterators read the last timing update
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach pin $pins {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+      if {$clock ne "clk"} continue
+      dict for {corner seconds} $corners {
+        dict lappend offsets $corner [expr {($seconds - [dict get $means $corner]) * 1e12}]
+      }
+    }
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {corner values} $offsets {
+    foreach value $values { if {abs($value) > abs($worst)} { set worst $value } }
+  }
+  return $worst
+}
+set port_trims 0
+lassign [::clock_arrival::measure clk] - - clk_means
+dict for {name pins} $port_pins {
+  if {$name ni $clk_gates || $name in $gates_of_gates} continue
+  set pins [dict keys $pins]
+  set offsets [corner_offsets $pins $clk_means]
+  if {![dict size $offsets]} continue
+  set before [worst_offset $offsets]
+  set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $offsets]]]
+  if {abs($before) <= 20 || $earliest >= -20} continue
+  set inst [$block findInst $name]
+  set clock [$inst findITerm CLK]
+  set old_net [$clock getNet]
+  lassign [$inst getLocation] x y
+  incr trimmed
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
+  estimate_parasitics -placement
+  set after [worst_offset [corner_offsets $pins $clk_means]]
+  if {abs($after) < abs($before)} {
+    incr port_trims
+    puts [format "port gate %s: worst port register %+.1f ps from the mean, %+.1f ps behind a trim buffer" $name $before $after]
+  } else {
+    set buffer [$block findInst clkbuf_trim_$trimmed]
+    set new_net [[$buffer findITerm Y] getNet]
+    $clock disconnect
+    $clock connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    estimate_parasitics -placement
+    puts [format "port gate %s: worst port register %+.1f ps from the mean, kept without a trim buffer, which gave %+.1f ps" $name $before $after]
+  }
+}
+puts "port gates behind a trim buffer: $port_trims"
+
+# late port leaves
+# a gate's port registers can spread over its leaves: on the third
+# attempt's tree the estimate output gate's registers lay at +9.1 ps on
+# average at SS, but those on two of its leaves, 25 clock pins each and up
+# to 48 um from their BUFx6f, at +18 to +24.8 ps. from the tree stage to
+# extraction the late port registers of the first attempt moved another 6
+# to 8 ps later, over the 30 ps check. a leaf whose port registers lie more
+# than 18 ps late at SS gets a BUFx12f, and keeps it only if that brings its
+# worst port register at the worse corner nearer the mean.
+set strong_leaf [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_pins {}
+dict for {name pins} $port_pins {
+  foreach pin [dict keys $pins] {
+    set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+    dict lappend leaf_pins [[$driver getInst] getName] $pin
+  }
+}
+set strong_leaves 0
+dict for {name pins} $leaf_pins {
+  set offsets [corner_offsets $pins $clk_means]
+  if {![dict size $offsets] || [tcl::mathfunc::max {*}[dict get $offsets slow]] <= 18} continue
+  set before [worst_offset $offsets]
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {$master eq $strong_leaf} continue
+  $inst swapMaster $strong_leaf
+  estimate_parasitics -placement
+  set after [worst_offset [corner_offsets $pins $clk_means]]
+  if {abs($after) < abs($before)} {
+    incr strong_leaves
+    puts [format "port leaf %s: worst port register %+.1f ps from the mean, %+.1f ps on a BUFx12f" $name $before $after]
+  } else {
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    puts [format "port leaf %s: worst port register %+.1f ps from the mean, kept on [$master getName], since a BUFx12f gave %+.1f ps" $name $before $after]
+  }
+}
+puts "port leaves on a BUFx12f: $strong_leaves"
+
 # scan links by arrival
 set flops [scan_flop_clocks]
 source flow/scan_order.tcl
@@ -642,11 +832,13 @@ repair_timing -setup -repair_tns $tns_percent
 # the HB delay cells are barred from synthesis as weak drivers, and are
 # freed here only, where a slow cell is what the repair needs
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+free_lockup_latches 1
 repair_timing -hold -hold_margin 5
 set gate_links [gate_link_nets]
 foreach net $gate_links { $net setDoNotTouch 1 }
 repair_timing -hold -hold_margin 15
 foreach net $gate_links { $net setDoNotTouch 0 }
+free_lockup_latches 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose

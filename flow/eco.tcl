@@ -1,6 +1,7 @@
 set started [clock seconds]
 source flow/corners.tcl
 source flow/figures.tcl
+source flow/scan_common.tcl
 read_db $build/5_2_route.odb
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
@@ -219,7 +220,9 @@ set hold_negative [expr {[lindex $after_swaps 2] < 0 || [lindex $after_swaps 6] 
 puts "hold after the swaps, ps (worst at SS and FF): [lindex $after_swaps 2] [lindex $after_swaps 6]; buffers allowed: $hold_negative"
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {$hold_negative} {
+  free_lockup_latches 1
   repair_timing -hold -hold_margin 5 {*}$moves
+  free_lockup_latches 0
 }
 
 # endpoints the hold repair leaves

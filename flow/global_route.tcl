@@ -56,11 +56,13 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # scan links inside one clock gate are held to 5 ps, as at the tree stage
+free_lockup_latches 1
 repair_timing -hold -hold_margin 5
 set gate_links [gate_link_nets]
 foreach net $gate_links { $net setDoNotTouch 1 }
 repair_timing -hold -hold_margin 10
 foreach net $gate_links { $net setDoNotTouch 0 }
+free_lockup_latches 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # slew after the hold buffers, which drive scan links and port paths

@@ -94,3 +94,20 @@ proc gate_link_nets {} {
   }
   return $nets
 }
+
+# lockup latches in a hold repair
+# the lockup latches are dont_touch, so that no repair sizes them off
+# DLLx1_ASAP7_75t_L, the cell that the scan shift simulation models. a hold
+# repair leaves the pins of a dont_touch cell out of the loads it may
+# delay, and one that had to delay the D pin of a latch stopped with
+# RSZ-3009 (no loads specified) in the tree stage of release 1.2's third
+# attempt. so for a hold repair the latches are freed and every other latch
+# cell is barred instead (and stays barred), then marked again.
+proc free_lockup_latches {free} {
+  if {$free} {
+    set_dont_use [get_lib_cells -quiet {DLLx2_* DLLx3_* DLLx1_ASAP7_75t_R DLLx1_ASAP7_75t_SL DHL*}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_lockup* [$inst getName]]} { $inst setDoNotTouch [expr {$free ? 0 : 1}] }
+  }
+}
