@@ -345,10 +345,14 @@ The plan's review raised these cases.
        within 25 um, moved by the passes like gates.
      - sign-off ``clocks`` (slew at every corner)
    * - G9
-     - A hold repair must delay the D pin of a dont_touch lockup latch and
-       stops (RSZ-3009, no loads specified).
+     - A hold repair stops with RSZ-3009 (no loads specified): the first run
+       of the third attempt's tree stage stopped so in its second pass, on a
+       driver whose net holds a link inside one gate (dont_touch in that
+       pass), not on a latch.
      - medium
-     - The latches are freed from dont_touch during every hold repair, with
-       the other latch cells barred, and marked again after it.
+     - Not mended at its cause, which is not known. The lockup latches are
+       freed from dont_touch during every hold repair, with the other latch
+       cells barred, and the same stage then ran to its end; the stop may
+       come back on another tree.
      - the tree, global-route and post-route stages run to their end;
-       ``make check-scan`` (the latches stay DLLx1)
+       ``make check-scan`` (the latches stay DLLx1); open in the README

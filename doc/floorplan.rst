@@ -399,9 +399,11 @@ and at global route: to 5 ps on every endpoint, then to 15 ps (10 at global
 route) with the scan links inside one clock gate held by dont_touch, since
 such a link shares its clock path down to the gate. During every hold
 repair the lockup latches are freed from dont_touch and the other latch
-cells are barred instead, because the repair leaves the pins of a
-dont_touch cell out of the loads it may delay and stopped with RSZ-3009
-when a latch's D pin needed a delay cell.
+cells are barred instead, so that the repair may delay a latch's D pin.
+A first run of the third attempt's tree stage without this step stopped in
+its second hold repair with RSZ-3009 (no loads specified) and ran to its end
+with it; the net named in the error is no latch's, so the cause of that stop
+is not known (run record "Release 1.2, third attempt").
 
 Routing
 -------

@@ -9,8 +9,16 @@ Release 1.2 is a new base with release 1.1's function (``ID`` reads
 1.1's change to the register file is merged into ``rtl/regfile.sv`` and its
 bench change into ``tb/mud_tb.sv``, and the whole flow is run again from
 synthesis to recover area and power. The bench is fixed at release 1.1's.
-Release 1.2 is not released. Its first attempt (run record "Release 1.2,
-first attempt") gives these figures against release 1.1's:
+Release 1.2 is not released. Its release build (run record "Release 1.2,
+third attempt", flow of e60c086, built from a clean clone) meets both goals
+but fails sign-off's ``clocks`` item: five clock pins of one leaf reach
+62.0 ps of slew at TT against 60. Figures of that build: cell area 9,957.4
+um2, 1,192 delay cells, power 49.214 mW, ``clk`` mean insertion 438.7 ps at
+SS and 271.7 ps at FF, port registers within 23.8 ps of the mean, setup
++27.5 ps at SS, hold +4.5 ps at FF, LEF equal to release 1.1's. For the
+integrator the mean insertion moves by -1.8 ps at SS and -5.2 ps at FF
+against release 1.1's 440.5 and 276.9. Its first attempt (run record
+"Release 1.2, first attempt") gave these figures against release 1.1's:
 
 .. list-table::
    :header-rows: 1

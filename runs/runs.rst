@@ -360,3 +360,13 @@ given where the run reached the stage that measures them.
      - not run
      - 9,985.1 um2
      - ``recovery_2.rst``
+   * - release 1.2, third attempt (release build)
+     - e60c086, empty build folder, clean clone
+     - ``make -k signoff`` from synthesis: small chain stages, free-flop leaves, port steps at both corners; detailed route 1 h 23 min 50 s (18 passes); post-route stage 13 buffers on 26 nets by the held route; sign-off SIGNOFF FAIL mud: 27 passed, failed: clocks (5 of 10,306 clock pins up to 62.0 ps of slew at TT, limit 60); both goals met
+     - +28.7 (final)
+     - 0.0
+     - +4.5 ps at FF (final)
+     - 0
+     - 0 router markers
+     - 55.6% of the L, 9,957.4 um2
+     - ``recovery_3.rst``

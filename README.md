@@ -15,24 +15,28 @@ L-shaped outline around the slice's FFT.
 The layout above is the routed final database of release 1.0 (bank N top
 left, bank E bottom right, the FFT's notch in purple).
 
-**Status: release 1.2 in work on a new base, not signed off; release 1.1
-(tag v1.1) and release 1.0.1 signed off.** Release 1.1's change is merged
-into `rtl/` and `tb/`, and the bench is now fixed at release 1.1's (`tb/`,
-`tests/cases/`). Release 1.2 runs the whole flow again on the merged RTL to
-recover area and power with the same function, outline, pins and limits.
-Its first attempt (flow of d49689a, run record
-`runs/recovery_1.rst`) orders the scan chains by clock gate and arrival,
-which takes the hold delay cells from 7,530 to 1,379 and the cell area from
-10,625.7 to 9,992.8 um2, and routed with no marker; its hand-off LEF is
-release 1.1's byte for byte. It is not signed off: the port-register check
-fails (64 trigger registers below one clock gate up to 40.0 ps late at SS,
-against 30 ps), and sign-off ends in `SIGNOFF FAIL mud: 26 passed` on the
-power goal (49.584 mW against 49.3) and on one clock pin 0.03 ps over the
-slew limit at TT. A second attempt, so far judged at the tree stage only
-(`runs/recovery_2.rst`, flow of 6c83a7b), moves the gates of port
-registers after the last edit of the tree and holds them within 23.7 ps of
-the mean at SS there; its global route has no overflow and meets setup
-(+0.3 ps), and its detailed route is not yet run. The figures of the tables below are those of
+**Status: release 1.2 built from a clean clone of e60c086 on an empty
+build folder; sign-off: SIGNOFF FAIL mud: 27 passed, failed: clocks (5 of 10,306 clock pins up to 62.0 ps of slew at TT, limit 60); both goals met. Release 1.1 (tag v1.1) and release 1.0.1
+signed off.** Release 1.1's change is merged into `rtl/` and `tb/`, and the
+bench is fixed at release 1.1's (`tb/`, `tests/cases/`). Release 1.2 runs
+the whole flow again on the merged RTL to recover area and power with the
+same function, outline, pins and limits. Its first attempt (flow of
+d49689a, `runs/recovery_1.rst`) orders the scan chains by clock gate and
+arrival (delay cells 7,530 to 1,379) and routed clean, but missed the power
+goal, one clock pin's slew and the port-register check. The second attempt
+(6c83a7b, `runs/recovery_2.rst`) mended the port registers at the tree stage.
+The third attempt (e60c086, `runs/recovery_3.rst`) makes the delay-chain
+stages that drive only the next stage BUFx6f and the trim buffers BUFx4f,
+gives the root's free flops leaf buffers of their own, and judges the port
+registers at both corners. `/var/cache/rel/run.sh e60c086` (a clean clone,
+`make -k signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`, then `make
+handoff`) built it from 07:22:50 on 23 December: 9,957.4 um2 (goal 10,100)
+against release 1.1's 10,625.7, 1,192 delay cells against 7,530, detailed
+route 1 h 23 min 50 s with no marker, the LEF release 1.1's byte for byte,
+and `SIGNOFF FAIL mud: 27 passed; failed: clocks` with power 49.214 mW (goal 49.3, met): five register clock pins of one leaf reach 62.0 ps of slew at TT (`estimate.slot[2].word[255]`); every own check passes (port registers within 23.8 ps) and `make handoff` passes. The own checks and `make handoff` were run by hand
+beside the sign-off run on the same database (section "Rebuild and
+sign-off" of the record). Release 1.2 is not yet tagged, and `signoff run
+--release` was not run on it. The figures of the tables below are those of
 releases 1.0.1 and 1.1 unless a row names release 1.2. Release 1.1 still
 builds from its tag (b1c9e96) and release 1.0.1 from commit 93995fe, but
 their sign-off configurations now fail the `lock` item on `tb/mud_tb.sv`,
@@ -138,10 +142,11 @@ the commit that records them.
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 | ECO of release 1.1 | local route, goals from the cone comparison, `[frozen]` ports, pins, pin order, outline, clock tree, placement | 34 registers changed; cells added 88 (goal 112), removed 60 (goal 60), nets rerouted 280 (goal 338); 220 nets routed in two passes with every other wire held; frozen passes with the 60 removed cells excepted; the ECO stage after synthesis took about 25 minutes on eight threads, and 11 min 7 s in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
 | hand-off of release 1.1 | views read back, models never optimistic, LEF unchanged | `make handoff` on the ECO's database: 16,776 model figures, none optimistic by more than 0.2 ps; abutment, placement check and top timing trial pass; LEF equal to 1.0.1's byte for byte; the same in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
-| release 1.2, first attempt: goals | cell area at most 10,100 um2, power at most 49.3 mW (`signoff/mud.toml`) | 9,992.8 um2 (met); 49.584 mW (missed): clock 3.75, sequential 3.36, combinational 4.79, macro 37.68 mW against 3.98, 3.29, 4.89 and 37.69 in 1.1 | `runs/recovery_1.rst` |
-| release 1.2, first attempt: hold cells and clock | aims: at most 2,000 delay cells, mean insertion at most 400 ps at SS | 1,379 delay cells (109 on SI, 724 on D, 544 on macro inputs); insertion 439.5 ps mean at SS, 273.8 at FF, spread 89.0 ps at SS (aim missed) | `runs/recovery_1.rst` |
-| release 1.2, first attempt: port registers | within 30 ps of the mean (own check), 50 ps (sign-off) | 62 registers over 30 ps at SS, worst +40.0 ps (own check fails) | `runs/recovery_1.rst` |
-| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads; 19 min 24 s for `.ci/run` at 4aea88f with an empty HOME, beside a sign-off run on eight threads; 19 min 22 s for `.ci/run` at 76fc20c with an empty HOME, beside the final stages of release 1.2's first attempt; 19 min 49 s at 85f5eab, beside a global route | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst`, `runs/signoff_7.rst` |
+| release 1.2: goals | cell area at most 10,100 um2, power at most 49.3 mW (`signoff/mud.toml`) | 9,957.4 um2 (met); 49.214 mW (met): clock 3.41, sequential 3.36, combinational 4.77, macro 37.68 mW against 3.98, 3.29, 4.89 and 37.69 in 1.1 (first attempt 49.584 mW) | `runs/recovery_3.rst` |
+| release 1.2: hold cells and clock | aims: at most 2,000 delay cells, mean insertion at most 400 ps at SS | 1,192 delay cells (121 on SI, 608 on D, 457 on macro inputs, 6 shared); insertion 438.7 ps mean at SS, 271.7 at FF, skew 80.8 ps (insertion aim missed by all three attempts) | `runs/recovery_3.rst` |
+| release 1.2: port registers and clock slew | within 30 ps of the mean (own check), 50 ps (sign-off); slew 60 ps | within 23.8 ps at SS and 13.2 ps at FF (own check passes); slew 62.0 ps at TT, the worst corner (5 pins over 60; sign-off `clocks` fails) | `runs/recovery_3.rst` |
+| release 1.2: timing | setup and hold not negative | setup +27.5 ps at SS (sign-off); hold +16.2 ps at SS, +4.5 at FF (sign-off) | `runs/recovery_3.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads; 19 min 24 s for `.ci/run` at 4aea88f with an empty HOME, beside a sign-off run on eight threads; 19 min 22 s for `.ci/run` at 76fc20c with an empty HOME, beside the final stages of release 1.2's first attempt; 19 min 49 s at 85f5eab, beside a global route; 26 min 33 s at e60c086 with an empty HOME, beside synthesis and placement of the release build | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst`, `runs/signoff_7.rst` |
 
 ## What is closed and what is open
 
@@ -171,6 +176,7 @@ Closed:
 - the causes of 1.1's delay cells and clock insertion, read from its final database (`runs/recovery_causes.rst`), and `scripts/tree_report`, which reports delay cells by endpoint, scan links by class, insertion by level and port-register offsets of any stage database;
 - scan chains stitched by clock gate and ordered again by arrival at the tree stage, with one lockup latch a chain where it steps up; links between gates fall from 6,187 to 199, SI delay cells from 6,302 to 109, and the scan shift simulation passes on the new chains (`runs/recovery_1.rst`);
 - the post-route stage routes only the nets that it touches, with every other wire held, and checks them with the router's rule check against the routed database (76fc20c); release 1.0's route patch rows left with their route;
+- release 1.2's goals: cell area 9,957.4 um2 (goal 10,100) and power 49.214 mW (goal 49.3) on the release build of e60c086, with the port-register check passing (within 23.8 ps), 1,192 delay cells and the LEF equal to 1.1's (`runs/recovery_3.rst`);
 - the two-field clear sweep of release 1.1's bench (commit 4aea88f): one write clears the trigger errors and the framing, refused or abort count, so each of the four copies in which one field loads zero on a clear fails; all fourteen hand-made mutants that the documents define are caught (`make check-mutants` on the merged RTL), and the function groups pass with coverage and mutants (`runs/eco_errors_clear.rst`);
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
@@ -181,11 +187,10 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the ECO's hold step judges on placement parasitics, which read hold worse than the route does (rdata[0] -65.7 ps before the delay cells); it put in ten delay cells where the routed figures might have needed fewer;
 - the ECO's database is read back from DEF, which keeps no global connection rules (restored from `flow/pdn.tcl`) and no other data of the database alone; sign-off's `frozen` check compares it with release 1.0's;
 - a copy in which every field of `ERRORS` drops the event of its clear's cycle reads at the ports like a clear one `clk` edge later and passes the bench, as does a clear of `RESPONSES` that drops it; the two-field check takes the one-edge lag between the last trigger error and the count of a response's end from the RTL, which no document states (verification plan, Not checked);
-- release 1.2's first attempt fails the port-register check: the trigger sideband registers below `control.copy_gate` lie 35 ps after the mean at SS on average, 40.0 ps at worst; the tree stage's port-gate step judged gates by the late arrival of their registers before the last edits of the tree (`runs/recovery_1.rst`);
-- release 1.2's mean clock insertion is 439.5 ps at SS against the aim of about 400 ps; the delay chains between the datapath gate and the register gates, which hold the 40 ps, are not yet changed;
-- release 1.2's power goal is missed by its first attempt (49.584 mW against 49.3): the delay cells and the smaller leaves took 0.27 mW, while the tree's upper levels and its 128 delay buffers stay BUFx12f and no power recovery runs on the combinational cells;
-- release 1.2's first attempt has one clock pin 0.03 ps over the 60 ps slew limit at TT (`estimate_reset`, one of 23 free flops of the `clk` root that the tap passes put on one delay-chain tap up to 42 um from its buffer); nothing keeps the passes from doing so again;
-- release 1.2 is not signed off, has no hand-off views, no uninterrupted rebuild and no tag, and `runs/signoff.csv` still holds release 1.1's figures; its delay cells on macro inputs rose from 211 to 544;
+- release 1.2 (release build of e60c086) fails sign-off's `clocks` item on slew: five register clock pins of one leaf of an estimate slot gate reach 62.0 ps at TT against 60 (`estimate.slot[2].word[255]`); the cause is not yet read, and `--release`, the tag v1.2 and the integration notes' insertion table for 1.2 wait on it (`runs/recovery_3.rst`);
+- release 1.2's mean clock insertion is 438.7 ps at SS against the aim of about 400 ps, missed by all three attempts (439.5, not routed, 438.7); the delay chains between the datapath gate and the register gates, which hold the 40 ps, are unchanged. Its delay cells on macro inputs rose from 211 in 1.1 to 457;
+- a first run of the third attempt's tree stage stopped in its second hold repair with RSZ-3009 on `control.cfg_noise[6]/QN`, a net with a link inside one gate (dont_touch in that pass); with the lockup latches freed during hold repairs the stage ran to its end, but the cause is not known and the comment in `flow/scan_common.tcl` names the latch, which was not shown;
+- `flow/cts.tcl` holds two keep-or-undo blocks of the same shape (port-gate trim and port leaf), which `duplicates` lists;
 - power recovery by `repair_timing -recover_power` at global route did not finish its first iteration in 25 minutes and is not used;
 - the ECO route's check covers the bounding box of the routed nets' cells; the router's rule check over the whole die is no judge of a route (644 markers on release 1.0's database before its patch, 20 GB), so a marker the router misses is left to sign-off's routing check;
 - the detailed route spends 77 of its 98 minutes in two passes whose markers sit on a few cell families (AO221 has 42 markers per 100 cells in the fourth route); padding those families or leaving them out of synthesis is not yet tried (`runs/route_4.rst`);
