@@ -14,11 +14,16 @@ module mud_tb;
   localparam int APB_WAIT_LIMIT = 120;
   localparam int APB_CLEAR_EDGES = 4;
   localparam int APB_WAIT_STATES = 3;
+  localparam int APB_HANDSHAKE_EDGES = 6;
   localparam int GATE_SETTLE = 8;
   localparam int MEET_ERRORS = 3;
   localparam int END_COUNT_LAG = 1;
 
+  // a period below three clk periods, whose rising edges stay on odd picoseconds and so never meet a clk edge
+  localparam real PCLK_SHORT_NS = 1.842;
+
   localparam logic [31:0] ID_VALUE = 32'h4D55_4402;
+  localparam logic [31:0] NOISE_MARK = 32'hA0A0_0000;
   localparam logic [31:0] CFG_RESET = 32'h1040_FF11;
   localparam logic [31:0] CFG_WRITABLE = 32'hFFF1_FF77;
 
@@ -105,6 +110,7 @@ module mud_tb;
   int    seed = 1;
   real   period_ns = 1.0;
   real   pclk_phase_ns = 0.137;
+  real   pclk_half_ns = 4.0;
   int    failures = 0;
   bit    latency_figure = 1'b0;
   int    random_state = 32'h2545_F491;
@@ -252,6 +258,22 @@ module mud_tb;
   longint      access_setup_edge = -1;
   longint      access_end_edge = -10;
   bit          access_end_clean = 1'b0;
+  bit          access_after_reset = 1'b0;
+  int          access_extra = 0;
+  int          access_waits = -1;
+  bit          reset_since_setup = 1'b0;
+  bit          rdata_cleared = 1'b0;
+  logic [1:0]  presetn_history = 2'b00;
+  real         pclk_rise_time = -1.0;
+  longint      apb_fast_edge = -100;
+
+  // bridge request model, kept from the APB inputs alone
+  longint request_edge = -100;
+  longint request_before = -100;
+  longint request_due = -1;
+  bit     request_known = 1'b1;
+  bit     request_pending = 1'b0;
+  longint request_settled = -100;
 
   // clock gates
   string  gate_name [$];
@@ -875,8 +897,80 @@ module mud_tb;
     clock_edge <= clock_edge + 1;
   end
 
+  // the bridge raises a request at the setup phase, or APB_HANDSHAKE_EDGES edges after the last one at 8 ns, since an
+  // APB reset leaves a request up until it is answered. after a shorter pclk period only a bound on that edge is kept.
+  function automatic void raise_request();
+    request_before = request_edge;
+    request_edge = pclk_edge;
+    request_due = -1;
+  endfunction
+
+  function automatic void request_step(input bit fast, input bit core_disturbed);
+    if (fast) begin
+      if (request_due >= 0) request_pending = 1'b1;
+      request_due = -1;
+      request_known = 1'b0;
+      request_settled = pclk_edge + APB_HANDSHAKE_EDGES;
+    end
+    if (core_disturbed) begin
+      request_edge = -100;
+      request_before = -100;
+      request_due = -1;
+      request_known = 1'b1;
+      request_pending = 1'b0;
+    end
+
+    // the bridge reset acts two edges after presetn, and a waiting access may raise its request until then
+    if (!presetn_history[1]) begin
+      request_due = -1;
+      if (request_pending && request_settled < pclk_edge - 1 + APB_HANDSHAKE_EDGES)
+        request_settled = pclk_edge - 1 + APB_HANDSHAKE_EDGES;
+      request_pending = 1'b0;
+    end
+    if (request_due == pclk_edge) raise_request();
+  endfunction
+
+  // wait states beyond APB_WAIT_STATES for an access set up at this edge, or -1 when not known
+  function automatic int request_setup();
+    if (!presetn_history[1]) return -1;
+    if (request_known) begin
+      if (request_edge + APB_HANDSHAKE_EDGES <= pclk_edge) begin
+        raise_request();
+        return 0;
+      end
+      request_due = request_edge + APB_HANDSHAKE_EDGES;
+      return int'(request_due - pclk_edge);
+    end
+    if (!request_pending && pclk_edge >= request_settled) begin
+      request_known = 1'b1;
+      request_edge = -100;
+      raise_request();
+      return 0;
+    end
+    request_pending = 1'b1;
+    return -1;
+  endfunction
+
+  function automatic void request_end(input int waits);
+    request_due = -1;
+
+    // an access that ends an edge after its request was due was refused without one
+    if (request_edge == pclk_edge - 1) begin
+      request_edge = request_before;
+    end else if (waits >= APB_WAIT_STATES && apb_fast_edge < pclk_edge) begin
+      request_known = 1'b1;
+      request_pending = 1'b0;
+      request_edge = pclk_edge - APB_WAIT_STATES - 1;
+    end else if (request_pending) begin
+      request_pending = 1'b0;
+      if (request_settled < pclk_edge - 1 + APB_HANDSHAKE_EDGES) request_settled = pclk_edge - 1 + APB_HANDSHAKE_EDGES;
+    end
+  endfunction
+
   // apb clock monitor
   always @(posedge pclk) begin
+    bit fast;
+    int extra;
     if (!presetn && presetn_previous) begin
       apb_quiet_from = pclk_edge + 2;
       apb_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -885,7 +979,14 @@ module mud_tb;
       apb_quiet_until = pclk_edge + 1;
     end
     presetn_previous = presetn;
+    if (!presetn) reset_since_setup = 1'b1;
     if (!presetn || !rst_n || core_quiet || core_entering) apb_disturbed_edge = pclk_edge;
+
+    // exact wait states need a pclk period of more than three clk periods
+    fast = pclk_rise_time >= 0.0 && $realtime - pclk_rise_time <= 3.0 * period_ns;
+    pclk_rise_time = $realtime;
+    if (fast) apb_fast_edge = pclk_edge;
+    request_step(fast, !rst_n || core_quiet || core_entering);
 
     // apb_rdata changes only in the cycle that ends an access, or in an APB reset
     if (apb_checks_on && apb_rdata != held_data && !apb_ready &&
@@ -894,29 +995,50 @@ module mud_tb;
                      pclk_edge));
     held_data = apb_rdata;
 
-    // wait states of each access that no reset came near
+    // zero from edge 2 of an APB reset until the next access ends
+    if (pclk_edge == apb_quiet_from + 1) rdata_cleared = 1'b1;
+    if (apb_ready) rdata_cleared = 1'b0;
+    if (apb_checks_on && rdata_cleared && apb_rdata != 32'd0)
+      fail($sformatf("apb_rdata 0x%08h at pclk edge %0d, expected zero from edge 2 of the APB reset until an access ends", apb_rdata,
+                     pclk_edge));
+
+    // wait states of each access that no reset came near, and of the first access after an APB reset
     if (!presetn) access_open = 1'b0;
     if (access_open && apb_sel && apb_enable && apb_ready) begin
-      int waits;
+      int    waits;
+      int    expected;
+      string note;
       waits = int'(pclk_edge - access_setup_edge) - 1;
+      access_waits = waits;
+      expected = APB_WAIT_STATES + int'(access_following);
+      if (access_after_reset) expected = (access_extra < 0) ? -1 : APB_WAIT_STATES + access_extra;
       if (apb_slverr && apb_rdata != 32'd0)
         fail($sformatf("APB access to 0x%03h ended with apb_slverr and apb_rdata 0x%08h", apb_addr, apb_rdata));
-      if (access_setup_edge >= apb_disturbed_edge + APB_CLEAR_EDGES && (!access_following || access_end_clean)) begin
-        if (waits != APB_WAIT_STATES + int'(access_following))
-          fail($sformatf("APB access to 0x%03h took %0d wait states, expected %0d%s", apb_addr, waits,
-                         APB_WAIT_STATES + int'(access_following), access_following ? " right after the previous access" : ""));
+      if (access_setup_edge >= apb_disturbed_edge + APB_CLEAR_EDGES && access_setup_edge >= apb_fast_edge + APB_CLEAR_EDGES &&
+          expected >= 0 && (!access_following || access_end_clean)) begin
+        note = "";
+        if (access_following) note = " right after the previous access";
+        else if (access_after_reset) note = " after an APB reset";
+        if (waits != expected)
+          fail($sformatf("APB access to 0x%03h took %0d wait states, expected %0d%s", apb_addr, waits, expected, note));
         access_end_clean = 1'b1;
       end else begin
         access_end_clean = 1'b0;
       end
+      request_end(waits);
       access_open = 1'b0;
       access_end_edge = pclk_edge;
     end
+    extra = (apb_sel && !apb_enable) ? request_setup() : 0;
     if (presetn && apb_sel && !apb_enable) begin
       access_open = 1'b1;
       access_setup_edge = pclk_edge;
       access_following = pclk_edge == access_end_edge + 1;
+      access_after_reset = reset_since_setup;
+      access_extra = extra;
+      reset_since_setup = 1'b0;
     end
+    presetn_history = {presetn_history[0], presetn};
 
     sampled_ready = apb_ready;
     sampled_error = apb_slverr;
@@ -1082,6 +1204,13 @@ module mud_tb;
   task automatic sync_pclk();
     @(posedge pclk);
     #(0.1);
+  endtask
+
+  // the half period in progress keeps its length, so no pulse is shorter than the shorter period's
+  task automatic set_pclk_period(input real period);
+    @(negedge pclk);
+    #(0.05);
+    pclk_half_ns = period / 2.0;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -1629,8 +1758,114 @@ module mud_tb;
     expect_status(STATUS_OK);
     sync_pclk();
     check_all_registers();
+
+    // accesses after an abandoned one, at 8 ns and below three clk periods
+    abandon_sweep(1'b1, APB_HANDSHAKE_EDGES);
+    set_pclk_period(PCLK_SHORT_NS);
+    abandon_sweep(1'b0, APB_HANDSHAKE_EDGES + 2);
+    set_pclk_period(8.0);
+    repeat (APB_CLEAR_EDGES) sync_pclk();
+    check_all_registers();
+
+    read_data_after_reset();
+    check_all_registers();
     respond(slot);
     check_idle_registers();
+  endtask
+
+  // the setup phase is sampled together with a one-edge APB reset, and the master abandons the access
+  task automatic abandoned_access(input logic [11:0] address, input bit write, input logic [31:0] data);
+    apb_addr <= address;
+    apb_write <= write;
+    apb_wdata <= data;
+    apb_sel <= 1'b1;
+    apb_enable <= 1'b0;
+    presetn <= 1'b0;
+    sync_pclk();
+    apb_sel <= 1'b0;
+    presetn <= 1'b1;
+  endtask
+
+  // an access to PROFILE1_NOISE set up gap edges after an abandoned access to PROFILE0_NOISE must be served by its
+  // own handshake. a write is followed at once by a second write, so that a late repeat of the first would show.
+  task automatic access_after_abandon(input bit following, input bit abandon_write, input int gap, input bit write,
+                                      input bit exact);
+    logic [31:0] data;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] abandoned_value;
+    logic [31:0] old_value;
+    bit          error;
+    bit          ended;
+    int          expected;
+    string       abandoned;
+    string       name;
+    abandoned = access_name(abandon_write);
+    if (following) abandoned = {"write and a ", abandoned};
+    name = $sformatf("%s after a %s abandoned in an APB reset, %0d edges apart", access_name(write), abandoned, gap);
+    first_value = NOISE_MARK + 32'h0000_1000 + (gap << 4) + (following << 2) + (abandon_write << 1) + write;
+    second_value = first_value ^ 32'h0F0F_0000;
+    abandoned_value = first_value ^ 32'h00F0_0000;
+    old_value = model_noise[0];
+
+    sync_pclk();
+    if (following) apb_transfer(12'h13C, 1'b1, model_noise[7], data, error, ended);
+    else sync_pclk();
+    abandoned_access(12'h104, abandon_write, abandoned_value);
+    repeat (gap - 1) sync_pclk();
+    access_waits = -1;
+    apb_transfer(12'h10C, write, first_value, data, error, ended);
+
+    // at 8 ns the request waits until the abandoned one has settled, and an abandoned access right after a write
+    // raised its own request an edge late
+    expected = APB_WAIT_STATES + APB_HANDSHAKE_EDGES - gap + int'(following);
+    if (expected < APB_WAIT_STATES) expected = APB_WAIT_STATES;
+    if (!ended || error) fail($sformatf("%s: ended %0d, slverr %0d", name, ended, error));
+    else if (!write && data != model_noise[1]) fail($sformatf("%s: read 0x%08h, expected 0x%08h", name, data, model_noise[1]));
+    else if (exact && access_waits != expected) fail($sformatf("%s: %0d wait states, expected %0d", name, access_waits, expected));
+    if (write) begin
+      model_write(12'h10C, first_value);
+      apb_transfer(12'h10C, 1'b1, second_value, data, error, ended);
+      if (!ended || error) fail($sformatf("second write of the %s: ended %0d, slverr %0d", name, ended, error));
+      else model_write(12'h10C, second_value);
+    end
+    read_model(12'h10C);
+
+    // an abandoned write takes effect whole or not at all
+    register_read(12'h104, data, error);
+    if (error || (data != old_value && !(abandon_write && data == abandoned_value)))
+      fail($sformatf("%s: PROFILE0_NOISE 0x%08h, slverr %0d, expected 0x%08h", name, data, error, old_value));
+    model_noise[0] = data;
+  endtask
+
+  task automatic abandon_sweep(input bit exact, input int last_gap);
+    for (int p = 0; p < 8; p++)
+      if (model_noise[p] != NOISE_MARK + p) write_ok(12'(('h104 + 8 * p)), NOISE_MARK + p);
+    for (int gap = 3; gap <= last_gap; gap++)
+      for (int kind = 0; kind < 8; kind++) access_after_abandon(kind[2], kind[1], gap, kind[0], exact);
+  endtask
+
+  // a write cut at the edge after its setup phase, so that the bridge is still waiting for the acknowledge at edge 2
+  task automatic read_data_after_reset();
+    logic [31:0] data;
+    bit          error;
+    bit          ended;
+    write_ok(12'h12C, 32'h0000_1001);
+    sync_pclk();
+    fork
+      apb_transfer(12'h12C, 1'b1, 32'h0000_2002, data, error, ended);
+      begin
+        sync_pclk();
+        presetn <= 1'b0;
+        sync_pclk();
+        presetn <= 1'b1;
+      end
+    join
+    repeat (6) sync_pclk();
+    register_read(12'h12C, data, error);
+    if (error || (data != 32'h0000_1001 && data != 32'h0000_2002))
+      fail($sformatf("write of 0x00002002 over 0x00001001 cut by an APB reset left 0x%08h, slverr %0d", data, error));
+    model_noise[5] = data;
   endtask
 
   task automatic abort_response(input int slot, input int on_beat, input longint after_capture, output bit ok);
@@ -1860,6 +2095,60 @@ module mud_tb;
     program_profile(slot, profile);
   endtask
 
+  // STATUS read across a trigger on profile 1 after a response refused on profile 2. the bench cannot see the clk edge
+  // of the read, so the trigger is moved a cycle at a time against a read started at a fixed pclk edge.
+  task automatic status_across_trigger();
+    logic [31:0] data;
+    logic [31:0] idle_state;
+    logic [31:0] busy_state;
+    bit          error;
+    int          count;
+    int          first_busy;
+    bit          seen_idle;
+    write_ok(cfg_address(2), 32'h1040_0011);
+    write_ok(cfg_address(1), CFG_RESET);
+    first_busy = -1;
+    seen_idle = 1'b0;
+    for (int offset = 30; offset >= 6; offset--) begin
+      count = responses_accepted;
+      describe(-1);
+      next_send_ltf = 1'b0;
+      trigger_in(1, 2);
+      wait_accepted(count + 1);
+      wait_idle();
+      expect_status(STATUS_REFUSED);
+      idle_state = status_word(1'b0, 2'd0);
+      busy_state = status_word(1'b1, 2'd1);
+      busy_state[6:4] = 3'd1;
+
+      count = responses_accepted;
+      describe(-1);
+      next_send_ltf = 1'b0;
+      sync_pclk();
+      fork
+        register_read(12'h004, data, error);
+        begin
+          sync_clk();
+          trigger_profile_value = 3'd1;
+          trigger_length = 1;
+          trigger_at_edge = clock_edge + offset;
+        end
+      join
+      wait_accepted(count + 1);
+      abort_at_edge = clock_edge + 2;
+      wait_idle();
+      expect_status(STATUS_ABORTED);
+
+      if (error || (data != idle_state && data != busy_state))
+        fail($sformatf("STATUS 0x%08h with trig_start at offset %0d, expected 0x%08h before the trigger or 0x%08h after it",
+                       data, offset, idle_state, busy_state));
+      if (data == idle_state) seen_idle = 1'b1;
+      if (data == busy_state && first_busy < 0) first_busy = offset;
+    end
+    if (!seen_idle || first_busy < 0) fail("the STATUS read never met the trigger in the sweep");
+    else $display("registers: STATUS shows the trigger from offset %0d", first_busy);
+  endtask
+
   task automatic run_registers();
     logic [11:0] unmapped [$] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h022, 12'h040,
                                   12'h080, 12'h0FC, 12'h101, 12'h107, 12'h13E, 12'h140, 12'h144, 12'h200, 12'h800, 12'hFFC};
@@ -1999,6 +2288,9 @@ module mud_tb;
           fail($sformatf("trigger at offset %0d took the %s profile, unlike the sweep", offset, refused_outcome ? "new" : "old"));
       end
     end
+    check_all_registers();
+
+    status_across_trigger();
     check_all_registers();
   endtask
 
@@ -2457,7 +2749,7 @@ module mud_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(pclk_phase_ns);
-        forever #4.0 pclk = ~pclk;
+        forever #(pclk_half_ns) pclk = ~pclk;
       end
       watchdog();
     join_none
