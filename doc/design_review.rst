@@ -230,6 +230,61 @@ these cases.
        ``pclk`` edges from four before a write of 0x00018000. Both selected
        fields are cleared or neither, and both outcomes occur.)
 
+Register crossing and STATUS
+----------------------------
+
+An APB reset that ends an access in flight, and a trigger in the cycle of a
+``STATUS`` read, opened these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An APB reset drops the request of an access that the register file is
+       still performing. The next access raises its request while the old
+       acknowledge is on its way, completes on it, and returns the old
+       access's data (at a ``pclk`` of 1.842 ns), or reports a write done
+       before it is performed.
+     - high
+     - The request falls only on its acknowledge or in a core reset, the held
+       fields load only with a new request, and a new request waits until the
+       old one has fallen and its acknowledge is no longer seen. The first
+       access after such a reset takes up to 7 wait states at 8 ns
+       (interface manual, APB).
+     - bench run ``test=apb_reset``, accesses after an abandoned one at 8 ns
+       and 1.842 ns, wait states by the monitor's request model
+   * - P2
+     - ``apb_rdata`` takes the held read data at edge 2 of an APB reset that
+       cut an access whose acknowledge was seen, and keeps it until the next
+       access ends.
+     - medium
+     - The bridge takes read data only out of its reset.
+     - bench monitor (``apb_rdata`` zero from edge 2 of every APB reset), run
+       ``test=apb_reset``
+   * - P3
+     - ``STATUS`` read between the edge that samples ``trig_start`` and the
+       next shows the new profile with busy 0 and phase 0.
+     - medium
+     - The profile field of ``STATUS`` loads with the state, at the edge that
+       accepts the trigger, so bits 6:0 change together.
+     - bench run ``test=registers``, ``STATUS`` read swept across a trigger
+   * - P4
+     - With P1's fix, a request left up by an APB reset stays up through a
+       core reset that the bridge does not see (``pclk`` stopped). The
+       register file, freshly reset, waits to see the request low, and every
+       later access waits for good.
+     - medium
+     - The register file acknowledges every request it sees, and performs
+       only one that it has seen low since its reset.
+     - not exercised: the bench never stops ``pclk`` (verification plan,
+       Not checked)
+
 Area and power recovery
 -----------------------
 
@@ -356,3 +411,15 @@ The plan's review raised these cases.
        come back on another tree.
      - the tree, global-route and post-route stages run to their end;
        ``make check-scan`` (the latches stay DLLx1); open in the README
+   * - G10
+     - The tree stage's passes judge slew only at SS and FF, and sign-off
+       judges clock-pin slew at TT. A tap pass can hang a register on a long
+       trunk net, or leave a leaf with a long wire, whose last clock pin
+       passes 60 ps at TT after routing.
+     - high
+     - A stage between the route and the post-route stage times the routed
+       database at TT alone. A leaf whose register pins pass 57 ps gets the
+       first stronger buffer that brings them under it, and where none does,
+       each register over the limit gets a BUFx4f of its own beside it,
+       which the post-route stage puts in and routes.
+     - ``reports/5_2_typical_slew.txt`` of each build; sign-off ``clocks``

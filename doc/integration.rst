@@ -430,7 +430,7 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB bridge. Each is
 asynchronous at its pin and passes a two-stage synchronizer in its own domain.
-Either may be asserted alone. The edge numbering below is that of the
+Either may be asserted alone, and both are asserted at power-up. The edge numbering below is that of the
 specification's Resets section.
 
 .. list-table::
@@ -451,11 +451,13 @@ specification's Resets section.
        sampled at edge 34 of the release starts a response
      - unchanged
    * - ``apb_ready``, ``apb_slverr``
-     - an access during the core reset completes with ``apb_slverr``, returns
-       zero and has no effect; one whose setup phase is sampled at the fourth
-       ``pclk`` edge after ``clk`` edge 33 of the release, or later, is served
+     - an access that meets the core reset ends as the interface manual's
+       Requests that meet section gives; one whose setup phase is sampled at
+       the fourth ``pclk`` edge after ``clk`` edge 33 of the release, or
+       later, is served
      - an access in flight ends; both low from the cycle after edge 1; an
        access whose setup phase is sampled at edge 2 of the release is served
+       once the ended access's handshake is over
    * - registers and counters
      - return to their reset values
      - unchanged, except that a write in flight takes effect whole or not at

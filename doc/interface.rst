@@ -205,9 +205,12 @@ one cycle starts one response. Rules for the source:
 
 * ``trig_start`` comes at least two cycles before the response's first LTF
   beat;
-* it comes only after the last LTF beat of every earlier response, whether that
-  response ended, was aborted, refused, or cut by a core reset;
+* it comes no earlier than the cycle of the last LTF beat of every earlier
+  response, whether that response ended, was aborted, refused, or cut by a
+  core reset;
 * ``trig_profile`` is valid in the cycle of ``trig_start``.
+
+A beat in the cycle of a ``trig_start`` that starts a response is dropped.
 
 APB
 ---
@@ -234,11 +237,16 @@ cycle, and the wait states are exact:
    * - setup phase sampled at the edge after the one that ended the previous
        access
      - 4, because the acknowledge of the previous access is still seen
+   * - first access after an APB reset that ended an access with its request
+       up, setup phase sampled k edges after the edge that raised that
+       request (k = 2 to 5)
+     - 9 - k, because the ended access's handshake runs to its end first;
+       from k = 6 the rows above apply
 
 An access to an unmapped or unaligned address takes the same wait states and
 ends with ``apb_slverr``. With a shorter ``pclk`` period, an access takes two
 wait states more than the number of ``pclk`` edges from its setup phase to the
-first edge after the acknowledge rises, and the count may vary by one with the
+first edge after its own acknowledge rises, and the count may vary by one with the
 phase of the clocks. A core reset and an APB reset end an access early, as
 given in the specification's Resets section.
 
@@ -261,6 +269,15 @@ in between.
      - not defined, but held
    * - APB reset
      - zero
+
+``pclk`` may run at any period from 1.8 ns to 10.0 ns. The block is timed at
+8.000 ns only (specification, Clocking and power). Below that, the ports must
+still meet the APB budgets of the specification's Timing budgets section
+scaled to the period, and the logic behind them takes under 0.5 ns at SS (run
+record "Release 1.2 with the mended register crossing"). Above 10.0 ns the
+bridge may miss a core reset, which lasts 32 ``clk`` cycles and must span
+three ``pclk`` periods. ``pclk`` may stop while no APB access is in flight,
+because the core does not need it.
 
 Register map
 ------------
@@ -290,8 +307,11 @@ error. Reserved bits read as zero and ignore writes.
      - 0
      - bit 0 busy, bits 2:1 phase (0 idle, 1 capture, 2 decode and pilot
        pass, 3 angles and report), bits 6:4 profile of the current or last
-       response, bits 11:8 status of the last response, bits 23:16 sequence
-       number of the last response
+       response, bits 11:8 status and bits 23:16 sequence number of the last
+       response that ended. Bits 6:0 change together, first at the ``clk``
+       edge after the one that samples the response's ``trig_start``. A
+       response that ended early (refused, framing error or aborted) shows
+       phase 2 or 3 until its header is accepted.
    * - 0x008
      - ``RESPONSES``
      - read, write clears
@@ -361,7 +381,10 @@ losing the events counted since its read. In release 1.0, a write to
 
 When a counted event falls in the cycle of the clear, a cleared counter reads 1
 afterwards, and a field that the write does not clear counts the event as
-usual.
+usual. A trigger error is counted at the ``clk`` edge after the one that
+samples its ``trig_start``, and the end of a response (OK, refused, framing
+error or aborted) at the second ``clk`` edge after the edge at which the
+response ends.
 
 Report
 ------
@@ -385,7 +408,8 @@ each stream u = 0 to N_STS - 1. ``rpt_last`` marks the last beat.
    * - 19:16
      - presence flags, bit u for stream u (zero unless OK)
    * - 31:24
-     - sequence number, counting accepted triggers from 0 after a core reset
+     - sequence number, 0 for the first accepted trigger after a core reset
+       and one more for each accepted trigger after it
    * - 63:32
      - noise value V (zero unless OK)
 
@@ -435,7 +459,8 @@ Requests that meet
        no LTF beat taken.
    * - ``trig_start`` and ``trig_abort`` in the same cycle, idle
      - The response starts and the abort is ignored.
-   * - ``trig_abort`` while idle, or once the report has begun
+   * - ``trig_abort`` while idle, or sampled at the edge that raises
+       ``rpt_valid`` for the header or later
      - Ignored.
    * - ``trig_abort`` during capture
      - Beats are dropped from the next cycle. Header beat with status 1, an
@@ -451,11 +476,14 @@ Requests that meet
    * - ``ltf_tlast`` on a beat other than 255, or missing on 255
      - Framing error: header beat with status 3, a framing count, beats dropped
        from then on.
-   * - APB access during a core reset
-     - Completes with ``apb_slverr`` and has no effect.
-   * - Core reset during an APB access
-     - The access completes with ``apb_slverr``. A write may or may not have
-       taken effect before the reset, and the reset then clears it.
+   * - APB access and core reset
+     - An access that the register file performed at or before ``clk`` edge 2
+       may complete without ``apb_slverr``, and the reset then clears its
+       effect. Every other access that meets the core reset ends with
+       ``apb_slverr`` and has no effect, except that one whose setup phase is
+       sampled within the three ``pclk`` edges after ``clk`` edge 33 may also
+       be served. Edges are numbered as in the specification's Core reset
+       section.
    * - APB reset during an access
      - The access ends. A write in flight takes effect whole or not at all.
    * - Counter event in the cycle of a clearing write

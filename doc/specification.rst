@@ -296,9 +296,9 @@ Trigger and profile
 
 ``trig_start`` is sampled at each rising edge of ``clk``. When the block is idle
 a cycle with ``trig_start`` high starts a response with the profile numbered by
-``trig_profile`` in that cycle. The block copies that profile, and the response
-uses only the copy. A write to the profile in the same cycle, or later, applies
-to later triggers only.
+``trig_profile`` in that cycle. The block copies that profile, its
+``PROFILEp_NOISE`` included, and the response uses only the copy. A write to
+the profile in the same cycle, or later, applies to later triggers only.
 
 The copy is checked first. A profile is refused when any of these holds:
 
@@ -318,10 +318,11 @@ report beat and its last estimate beat is accepted. A ``trig_start`` sampled
 at that edge is a trigger error, and one sampled at the next edge starts the
 next response. A refused trigger counts as accepted for the sequence number.
 
-The trigger source must not raise ``trig_start`` before the last LTF beat of
-every earlier response has been sent, an aborted, refused or reset response
-included, and it must raise it at least two cycles before the new response's
-first beat. The block cannot tell the beats of two responses apart, because
+The trigger source may raise ``trig_start`` no earlier than the cycle of the
+last LTF beat of every earlier response, an aborted, refused or reset response
+included, and must raise it at least two cycles before the new response's
+first beat. A beat in the cycle of a ``trig_start`` that starts a response is
+dropped. The block cannot tell the beats of two responses apart, because
 ``ltf_tlast`` marks symbols, not responses.
 
 Capture
@@ -329,8 +330,10 @@ Capture
 
 Outside a capture, and whenever the core is out of reset, ``ltf_tready`` is
 high and beats are dropped. During a capture, ``ltf_tready`` is low in the
-cycle after each accepted beat, the last beat included, so at most one beat is
-taken every two cycles.
+cycle after each accepted beat, the last beat included, and high in every
+other cycle of the capture, so at most one beat is taken every two cycles. A
+beat with a framing error, and a beat taken at the edge that samples an abort,
+count as accepted beats here.
 
 Symbol s (0 to N_LTF - 1) arrives as 256 beats in bin order. ``ltf_tlast``
 must be high on beat 255 and low on every other beat. For s = 0 the writer
@@ -390,10 +393,12 @@ Abort
 ~~~~~
 
 ``trig_abort`` is sampled at each rising edge of ``clk`` and acts while a
-response is in progress, its status is still OK, and its report has not begun
-(``rpt_valid`` has not yet been high for it). It is ignored at other times, in
-the cycle of an accepted ``trig_start``, and in a response already ended as
-refused or by a framing error.
+response is in progress, its status is still OK, and its report has not begun.
+An abort sampled at the edge that raises ``rpt_valid`` for the header, or
+later, is ignored. An abort is also ignored in the cycle of an accepted
+``trig_start`` and in a response already ended as refused or by a framing
+error. An abort sampled at the edge that takes a beat with a framing
+error ends the response as aborted.
 
 An abort stops the capture (beats are dropped from then on), stops issuing
 decode and pilot work, and lets the work in flight drain. When the response
@@ -465,8 +470,8 @@ the core in reset for at least 32 cycles, more than three ``pclk`` periods.
 A core reset alone stops capture, decode and report, returns every output to
 idle, clears the counters and status, and returns the profiles and the LTF sign
 table to their reset values. A beat held on ``est_`` or ``rpt_`` is withdrawn.
-An APB access during a core reset completes with ``apb_slverr``, returns zero
-and has no effect. The bridge sees the end of the core reset through its own
+An APB access that meets a core reset ends as the interface manual's Requests
+that meet section gives. The bridge sees the end of the core reset through its own
 synchronizer, and an access whose setup phase is sampled at the fourth rising
 edge of ``pclk`` after ``clk`` edge 33, or later, is served.
 
@@ -476,13 +481,18 @@ APB reset
 Edges are rising edges of ``pclk``. Let edge 0 be the first at which
 ``presetn`` is sampled low. The bridge is in reset from edge 1: in the cycle
 after edge 1, ``apb_ready`` and ``apb_slverr`` are low, and at edge 2 every
-bridge register takes its reset value. Let edge 0 be the first at which
+bridge register takes its reset value, except the request and the held fields
+of the register crossing. Let edge 0 be the first at which
 ``presetn`` is sampled high again. In the cycle after edge 1 the bridge is out
 of reset, and an access whose setup phase is sampled at edge 2 is served.
 
 An APB reset alone ends any access in flight and leaves the registers, the
 counters and any response in progress unchanged, except that a write in
-flight may or may not take effect. It never takes effect in part.
+flight may or may not take effect. It never takes effect in part. The
+register file still answers a request that the bridge raised for the ended
+access, and the next request waits until that handshake is over, so the first
+access after the reset can take more wait states (interface manual, APB). The
+request has no APB reset, so both resets are applied at power-up.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -495,12 +505,18 @@ lowers it when the request falls. The acknowledge returns through a two-stage
 synchronizer. The held fields are qualified by the request and the
 acknowledge, and the held read data has no reset.
 
-After its own reset the register file ignores a request until it has seen the
-request low, so an access that the bridge has already ended cannot take
-effect later. The bridge keeps a synchronized copy of the stretched core
+After its own reset the register file performs no request until it has seen
+the request low, so an access that the bridge has already ended cannot take
+effect later. It still acknowledges such a request, with the read data of an
+earlier access. The bridge keeps a synchronized copy of the stretched core
 reset. It ends an access at once with ``apb_slverr`` when it sees that copy
-high at the setup phase, or at any time after raising the request. It raises
-no new request until the acknowledge has fallen.
+high at the setup phase, or at any time after raising the request, and lowers
+the request whenever it sees that copy high. Otherwise the request falls only
+at the edge at which the acknowledge is seen, in an APB reset too, and the
+held fields keep their values while it is up. The bridge raises the request
+at the edge that samples the setup phase, or, while the request of an earlier
+access is up or its acknowledge is still seen, at the first edge at which
+neither holds.
 
 Clocking and power
 ------------------

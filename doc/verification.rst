@@ -24,6 +24,8 @@ Structure
 ``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 8 ns with a
 phase offset that depends on the run's name and seed, so that each run meets
 the two clocks at another phase and no ``pclk`` edge falls on a ``clk`` edge.
+Part of the ``apb_reset`` run switches ``pclk`` to 1.842 ns, shorter than
+three ``clk`` periods, and back, without a short pulse.
 
 A monitor on the rising edge of ``clk`` samples the ports and keeps the model
 of the response in progress. The same process drives the LTF source, the
@@ -112,11 +114,17 @@ Rules checked in every run
      - An access whose setup phase is sampled four or more ``pclk`` edges
        after both resets were last seen, and which meets neither reset, takes
        the wait states of the interface manual's APB section: 3, or 4 when it
-       follows the previous such access at the next edge.
+       follows the previous such access at the next edge. The first access
+       after an APB reset that ended an access with its request up takes 3 +
+       max(0, 6 - k), k being the edges from the one that raised that request,
+       which the monitor follows from the APB inputs. Exact counts are not
+       judged within four edges of a ``pclk`` period of three ``clk`` periods
+       or less.
    * - ``apb_rdata``
      - Changes only in a cycle in which ``apb_ready`` is high, or from edge 2
        of an APB reset to edge 3 after its release. It is zero after every
-       access that ends with ``apb_slverr``.
+       access that ends with ``apb_slverr``, and from edge 2 of an APB reset
+       until the next access ends.
    * - clock gates in a reset (``GATE_RULES``)
      - Every gate on ``clk`` passes every edge from edge 3 of a core reset to
        release edge 33, and both bridge gates pass every ``pclk`` edge from
@@ -193,8 +201,14 @@ Runs
        followed by an access whose setup phase is sampled at release edge 2.
        Then ``presetn`` pulses during capture, decode and the report of a
        four-stream response, which must complete unchanged, and a read of
-       every register.
-     - R11
+       every register. Then an access to ``PROFILE0_NOISE`` set up with a
+       one-edge ``presetn`` low and abandoned, followed 3 to 6 edges later
+       by an access to ``PROFILE1_NOISE`` (read or write after a read or a
+       write, with and without a write just before), at 8 ns and at 1.842
+       ns: each read returns its own register, each write takes effect once,
+       an abandoned write whole or not at all. A write cut one edge after its
+       setup phase, after which ``apb_rdata`` must stay zero.
+     - R11, P1, P2
    * - ``+test=abort``
      - ``trig_abort`` in capture (inside symbol 0 and at the symbol boundary
        after beats 255, 256 and 257 while the rest of the beats are still
@@ -217,8 +231,10 @@ Runs
        A profile is written during its own response, which must not change.
        A profile write is swept across ``trig_start`` one cycle at a time,
        and whole responses are run at the cycle where the write lands and the
-       two before it.
-     - second review case 5
+       two before it. After a response refused on profile 2, a trigger on
+       profile 1 is moved a cycle at a time against a ``STATUS`` read, which
+       must read the whole idle word or the whole busy word, both seen.
+     - second review case 5, P3
    * - ``+test=registers``, release 1.1
      - The register checks above, with ``ID`` at 0x4D554402 and the model's
        field clears, then the error field part: ``ID``, and a write of 0xFFFF0000 that clears ``RESPONSES``. Every
@@ -274,18 +290,8 @@ The bench applies these rules where the specification leaves a choice.
   update ``STATUS``.
 * Header bits that the interface manual does not list (7, 11, 15 and 23:20)
   are zero.
-* In the cycle after the last beat of a capture, and in the two cycles after
-  an abort or a framing error ends one, ``ltf_tready`` is not checked.
-* A response's report has begun once ``rpt_valid`` has been sampled high for
-  it. An abort sampled in that cycle or later is ignored.
 * An aborted response with no estimate beat ends once ``est_tvalid`` has
   stayed low for 64 cycles with ``est_tready`` high after its header.
-* After a core reset, an APB access whose setup phase is sampled at the fourth
-  ``pclk`` edge after ``clk`` edge 33 is served. Earlier accesses may end with
-  ``apb_slverr``.
-* A read that overlaps a core reset and completes without ``apb_slverr``
-  returns the value from before the reset.
-* ``STATUS`` bits 11:8 and 23:16 are compared only while idle.
 
 Four-state reset check
 ----------------------
@@ -443,6 +449,17 @@ Not checked
 -----------
 
 ``scan_out`` is not checked, because the netlist drives it from the chains.
+The bench never stops ``pclk``, so the acknowledge that the register file
+gives a request that stayed up through a core reset (specification, Register
+crossing) is not exercised. A write performed twice with the same data is not
+told apart at the ports, and at 1.842 ns only the reads after an abandoned
+access fail on a bridge that drops its request in an APB reset. The bench's
+model takes a report as begun one edge after the edge that raises
+``rpt_valid`` for the header, so an abort aimed at that edge would be judged
+against the wrong rule. No run aims there.
+``ltf_tready`` is not checked in the cycle after the last beat of a capture,
+nor in the two cycles after an abort or a framing error ends one. ``STATUS``
+bits 11:8 and 23:16 are compared only while idle.
 The cycle in which a counter clear meets a counted event is not aimed at,
 because the bench cannot see the cycle in which the register file performs an
 access. For the same reason the profile write in the cycle of ``trig_start``
@@ -453,11 +470,7 @@ is caught against the other field of the same write, but a copy in which
 every field of ``ERRORS`` drops it passes. At the ports that copy is a
 register file that performs every clear one ``clk`` edge later, because the
 interface manual fixes the timing of an access at the ports only to its wait
-states and no document gives the ``clk`` cycle in which a counted event
-falls. The two-field check takes the one-edge lag between the last trigger
-error and the count of a response's end from the sequencer, and no document
-states it, so a register file that counts the end at another edge would fail
-the check. ``RESPONSES`` has no second field, so a clear of it that drops
+states. ``RESPONSES`` has no second field, so a clear of it that drops
 its own cycle's event is not told apart either. An ``LTF_SIGN``
 write during a decode is not made. The RESPONSES counter does not wrap in any
 run. Scan and power are checked by the sign-off flow and the project's own

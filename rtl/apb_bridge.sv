@@ -37,6 +37,8 @@ module apb_bridge (
   logic   orphan;
   logic   refuse;
   logic   finish;
+  logic   handshake_up;
+  logic   raise;
   logic   field_clock;
   logic   read_clock;
 
@@ -63,39 +65,38 @@ module apb_bridge (
   assign take_access = state == IDLE && apb_sel && !apb_enable;
   assign orphan = state == IDLE && apb_sel && apb_enable;
   assign refuse = orphan || (core_in_reset && (take_access || state == HOLD || state == REQUEST));
-  assign finish = !core_in_reset && state == REQUEST && acknowledge_seen;
+  assign finish = !bridge_reset && !core_in_reset && state == REQUEST && acknowledge_seen;
+
+  // a new request waits until the last one is answered and its acknowledge has fallen
+  assign handshake_up = request || acknowledge_seen;
+  assign raise = !bridge_reset && !refuse && !handshake_up && (take_access || state == HOLD);
 
   always_ff @(posedge pclk) begin
     if (bridge_reset) begin
       state <= IDLE;
-      request <= 1'b0;
       ready <= 1'b0;
       slverr <= 1'b0;
     end else if (refuse) begin
       state <= COMPLETE;
-      request <= 1'b0;
       ready <= 1'b1;
       slverr <= 1'b1;
     end else begin
       case (state)
         IDLE: begin
-          if (take_access && acknowledge_seen) begin
-            state <= HOLD;
-          end else if (take_access) begin
+          if (raise) begin
             state <= REQUEST;
-            request <= 1'b1;
+          end else if (take_access) begin
+            state <= HOLD;
           end
         end
         HOLD: begin
-          if (!acknowledge_seen) begin
+          if (raise) begin
             state <= REQUEST;
-            request <= 1'b1;
           end
         end
         REQUEST: begin
           if (acknowledge_seen) begin
             state <= COMPLETE;
-            request <= 1'b0;
             ready <= 1'b1;
             slverr <= error;
           end
@@ -109,19 +110,33 @@ module apb_bridge (
     end
   end
 
+  // the request falls only on its acknowledge or in a core reset. an APB reset leaves it up,
+  // because the register file may already be performing the access that the reset ended.
+  // both resets are applied at power-up, which clears it.
+  always_ff @(posedge pclk) begin
+    if (core_in_reset || acknowledge_seen) begin
+      request <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
+    end
+  end
+
   clock_gate field_gate (
     .clk         (pclk),
-    .enable      (take_access & ~core_in_reset),
+    .enable      (raise),
     .reset       (bridge_reset),
     .test_enable (scan_en),
     .gated_clk   (field_clock)
   );
 
-  // load the fields only while no request is up, which keeps them stable for the clk side without a reset
+  // load the fields only with a new request. the gate opens in the bridge reset, and the
+  // fields must then hold for a request that the reset left up.
   always_ff @(posedge field_clock) begin
-    address <= apb_addr;
-    write <= apb_write;
-    wdata <= apb_wdata;
+    if (raise) begin
+      address <= apb_addr;
+      write <= apb_write;
+      wdata <= apb_wdata;
+    end
   end
 
   clock_gate read_gate (

@@ -132,6 +132,7 @@ module mud (
 
   logic          busy;
   logic [1:0]    phase;
+  logic [2:0]    status_profile;
   logic [3:0]    last_status;
   logic [7:0]    last_sequence;
   logic          count_ok;
@@ -265,6 +266,7 @@ module mud (
     .report_begun        (report_begun),
     .active              (active),
     .busy                (busy),
+    .status_profile      (status_profile),
     .phase               (phase),
     .last_status         (last_status),
     .last_sequence       (last_sequence),
@@ -451,7 +453,7 @@ module mud (
     .error               (acknowledge_error),
     .busy                (busy),
     .phase               (phase),
-    .profile             (cfg_profile),
+    .profile             (status_profile),
     .last_status         (last_status),
     .last_sequence       (last_sequence),
     .count_ok            (count_ok),

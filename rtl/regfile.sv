@@ -61,7 +61,8 @@ module regfile (
     .q   (request_seen)
   );
 
-  // ignore a request still high from before the reset, since the bridge has already ended that access
+  // perform no request that was already up in the reset, since its access has ended.
+  // such a request is still acknowledged, so that a bridge that saw no reset can lower it.
   always_ff @(posedge clk) begin
     if (reset) begin
       armed <= 1'b0;
@@ -75,10 +76,8 @@ module regfile (
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
-    end else if (perform) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
     end
   end
 

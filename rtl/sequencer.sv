@@ -55,6 +55,7 @@ module sequencer (
   output logic         active,
   output logic         busy,
   output logic [1:0]   phase,
+  output logic [2:0]   status_profile,
   output logic [3:0]   last_status,
   output logic [7:0]   last_sequence,
   output logic         count_ok,
@@ -307,6 +308,7 @@ module sequencer (
       credits <= 4'(EST_CREDITS);
       accepted_count <= '0;
       sequence_number <= '0;
+      status_profile <= '0;
       last_status <= '0;
       last_sequence <= '0;
       resp_start <= 1'b0;
@@ -344,6 +346,7 @@ module sequencer (
           if (accept) begin
             accepted_count <= accepted_count + 8'd1;
             sequence_number <= accepted_count;
+            status_profile <= cfg_profile;
             report_finished <= 1'b0;
             beat_issued <= 1'b0;
             last_issued <= 1'b0;
