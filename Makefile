@@ -149,10 +149,12 @@ $(eval $(call inputs,cts,$(BUILD)/3_3_repair.odb flow/corners.tcl flow/figures.t
 $(eval $(call inputs,grt,$(BUILD)/4_1_cts.odb flow/corners.tcl flow/figures.tcl flow/scan_common.tcl flow/global_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,drt,$(BUILD)/5_1_grt.odb flow/corners.tcl flow/detail_route.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,spef,$(BUILD)/5_2_route.odb flow/corners.tcl flow/eco_extract.tcl))
-$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/corners.tcl flow/figures.tcl flow/eco.tcl flow/port_registers.tcl flow/scan_common.tcl \
+$(eval $(call inputs,typical,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/typical_slew.tcl constraints/mud_func.sdc))
+$(eval $(call inputs,eco,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/reports/5_2_typical_slew.txt flow/corners.tcl flow/figures.tcl flow/eco.tcl flow/port_registers.tcl flow/scan_common.tcl \
   flow/eco_route/read_wires.tcl flow/eco_route/check.sh flow/functional_eco/route.py flow/functional_eco/read_route.tcl \
   flow/functional_eco/check_route.tcl flow/functional_eco/compare_drc.py flow/functional_eco/route_passes.sh constraints/mud_func.sdc))
-$(eval $(call inputs,patch,$(BUILD)/5_3_eco.odb))
+$(eval $(call inputs,eco_spef,$(BUILD)/5_3_eco.odb flow/corners.tcl flow/leakage_extract.tcl))
+$(eval $(call inputs,patch,$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/corners.tcl flow/figures.tcl flow/leakage.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,final,$(BUILD)/5_4_patch.odb flow/corners.tcl flow/figures.tcl flow/final.tcl constraints/mud_func.sdc))
 $(eval $(call inputs,gds,$(BUILD)/6_final.def))
 $(eval $(call inputs,lef,$(BUILD)/6_final.odb flow/handoff/write_lef.py scripts/check_floorplan.py))
@@ -194,7 +196,7 @@ $(BUILD)/3_place.png: $(BUILD)/sums/image
 
 # back end
 # the stages that resize or add cells keep to the synthesis list of cells never to use
-$(BUILD)/3_3_repair.odb $(BUILD)/4_1_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/6_final.odb: export DONT_USE := $(DONT_USE)
+$(BUILD)/3_3_repair.odb $(BUILD)/4_1_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb $(BUILD)/5_4_patch.odb $(BUILD)/6_final.odb: export DONT_USE := $(DONT_USE)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/sums/cts
 	$(call stage,cts)
@@ -214,17 +216,20 @@ $(BUILD)/5_2_route.odb: $(BUILD)/sums/drt
 $(BUILD)/5_2_route.spef: $(BUILD)/sums/spef
 	$(call stage,eco_extract)
 
+$(BUILD)/reports/5_2_typical_slew.txt: $(BUILD)/sums/typical
+	$(call stage,typical_slew)
+
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	$(call stage,eco)
 
-# the metal patches of earlier releases were rows for one route's markers,
-# and none stands for this route, so the stage passes the eco's database on.
-# the router's rule check over the whole die is no judge here: on release
-# 1.0's database before its one patch it found 644 markers in 10 minutes and
-# 20 GB, the patched one among them, where sign-off's routing check finds
-# none on the patched database.
+# leakage recovery by threshold swaps, which keep every wire. the stage
+# keeps the name of the route patch stage of release 1.0, whose metal
+# patch left with that route.
+$(BUILD)/5_3_eco.spef: $(BUILD)/sums/eco_spef
+	$(call stage,leakage_extract)
+
 $(BUILD)/5_4_patch.odb: $(BUILD)/sums/patch
-	cp $(BUILD)/5_3_eco.odb $@
+	$(call stage,leakage)
 
 $(BUILD)/6_final.odb: $(BUILD)/sums/final
 	$(call stage,final)

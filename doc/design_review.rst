@@ -413,9 +413,9 @@ The plan's review raised these cases.
        ``make check-scan`` (the latches stay DLLx1); open in the README
    * - G10
      - The tree stage's passes judge slew only at SS and FF, and sign-off
-       judges clock-pin slew at TT. A tap pass can hang a register on a long
-       trunk net, or leave a leaf with a long wire, whose last clock pin
-       passes 60 ps at TT after routing.
+       judges clock-pin slew at TT. A register on a long trunk net, or a
+       leaf with a long wire, can pass 60 ps at its clock pin at TT after
+       routing.
      - high
      - A stage between the route and the post-route stage times the routed
        database at TT alone. A leaf whose register pins pass 57 ps gets the

@@ -423,12 +423,19 @@ memory). It first swaps cells that keep their layout, so that no wire moves:
 the register that launches a path inside the hold margin goes to its slower
 threshold twin while it keeps 40 ps of setup at SS, and the clock buffer of a
 port register more than 29 ps after its clock's mean goes to its faster twin.
-Setup and hold repairs by sizing, threshold swaps and
-buffers follow, new and resized cells alone are legalised, and the nets they
+A stage before it times the routed database at TT alone, where sign-off
+judges clock-pin slew, and lists each leaf whose register clock pins pass 57
+ps (sign-off allows 60 ps on its own extraction). The ECO stage gives such a
+leaf the first stronger buffer that brings its pins under 57 ps, and where
+none does, as for a register on a trunk net, it puts a BUFx4f beside each
+register over the limit. Setup and hold repairs by
+sizing, threshold swaps and buffers follow, new and resized cells alone are legalised, and the nets they
 changed are routed again by an incremental global route and a detailed
 route. The stage fails on any other change to the netlist, on router
-violations, on a net left without a wire, or on hold worse than before at
-either corner. The final stage fills every row
+violations, on a net left without a wire, on hold worse than before at
+either corner after the repairs, or, once routed, on negative hold or hold
+more than 1 ps worse than before, since the new wires move the coupling of
+untouched neighbours by a few tenths of a ps. The final stage fills every row
 with plain fillers, writes the database, DEF, netlist and SPEF, and the GDS is
 streamed from the DEF with the cells as instances.
 
@@ -481,6 +488,9 @@ before and writing its own under ``build/mud/``.
    * - routed parasitics for the ECO
      - flow/eco_extract.tcl
      - 5_2_route.spef
+   * - clock-pin slew at TT, and the leaves to strengthen
+     - flow/typical_slew.tcl
+     - reports/5_2_typical_slew.txt
    * - threshold ECO, and delay cells routed with every other wire held
      - flow/eco.tcl, flow/eco_route/
      - 5_3_eco.odb
