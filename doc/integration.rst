@@ -412,16 +412,20 @@ ideal edge at the driver's input, as the budgets and sign-off count it. The
 top's own clock driver adds its delay into the pin's capacitance (1.69 to
 2.42 fF on ``clk`` and 1.69 to 2.35 fF on ``pclk`` at SS).
 
+Release 1.2 moves the mean ``clk`` insertion to 438.5 ps at SS and 270.9 ps
+at FF, and the mean ``pclk`` insertion to 132.2 ps at SS and 79.4 ps at FF
+(sign-off and port-register check of its build, run record "Release 1.2 with
+the mended register crossing"); the table above is release 1.0.1's.
+
 The port budgets count from the mean arrival, so the top's tree is balanced
 against it: a register of the FFT or of the host that exchanges data with
 ``mud`` should see the same clock edge at the time the block's mean register
-does. The port registers are not all at the mean. In the release run they
-lay within 28.7 ps of it at SS (the LTF input registers up to 28.7 ps late,
-the estimate outputs up to 20.2 ps early), within sign-off's limit of 50 ps
-and the specification's own check of 30 ps. The ECO stage swaps the leaf
-buffer of a port register more than 29 ps late to its faster twin; in an
-earlier build it did so for the leaf of six LTF input registers, which lay
-30.3 ps late, and in the release build no leaf needed it. Every arc of the models carries the insertion of the registers
+does. The port registers are not all at the mean. In release 1.2 they lie
+within 29.3 ps of it at SS (the trigger sideband's input registers up to
+29.3 ps late) and 16.2 ps at FF, within sign-off's limit of 50 ps and the
+specification's own check of 30 ps. The ECO stage swaps the leaf buffer of a
+port register more than 29 ps late to its faster twin, which it did for ten
+leaves of release 1.2. Every arc of the models carries the insertion of the registers
 behind its pin, so the models, not the mean, are the reference for timing the
 top.
 
@@ -472,8 +476,8 @@ Scan
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by placement. Chains 0 to 6 hold ``clk`` flops only. Chain 7 holds
 ``clk`` flops, then the DLLx1 lockup latch ``scan_lockup``, then every
-``pclk`` flop, and ends beside the APB bridge. Chain 0 holds 1,288 flops and
-the others 1,287 each (release run). The flops are SDFH cells,
+``pclk`` flop, and ends beside the APB bridge. Chains 0 to 3 hold 1,288
+flops and the others 1,287 each (release 1.2). The flops are SDFH cells,
 which have only QN, so the data is inverted at every flop of a chain.
 
 In shift ``scan_en`` is high, both clocks run at 10 ns from one tester clock,

@@ -271,13 +271,13 @@ in between.
      - zero
 
 ``pclk`` may run at any period from 1.8 ns to 10.0 ns. The block is timed at
-8.000 ns only (specification, Clocking and power). Below that, the ports must
-still meet the APB budgets of the specification's Timing budgets section
-scaled to the period, and the logic behind them takes under 0.5 ns at SS (run
-record "Release 1.2 with the mended register crossing"). Above 10.0 ns the
-bridge may miss a core reset, which lasts 32 ``clk`` cycles and must span
-three ``pclk`` periods. ``pclk`` may stop while no APB access is in flight,
-because the core does not need it.
+8.000 ns only (specification, Clocking and power). At SS its APB inputs take
+up to 0.61 ns from the pin to a register and its outputs up to 0.42 ns from
+the ``pclk`` pin, besides 240 ps of uncertainty (run record "Release 1.2
+with the mended register crossing"), so the budgets at a shorter period must
+leave that much. Above 10.0 ns the bridge may miss a core reset, which lasts
+32 ``clk`` cycles and must span three ``pclk`` periods. ``pclk`` may stop
+while no APB access is in flight, because the core does not need it.
 
 Register map
 ------------

@@ -1,56 +1,65 @@
 Manitoba-MUD release notes
 ==========================
 
-Release 1.2 (in work)
----------------------
+Release 1.2
+-----------
 
-Release 1.2 is a new base with release 1.1's function (``ID`` reads
-0x4D554402), its outline, pins, pin order, interfaces and budgets. Release
-1.1's change to the register file is merged into ``rtl/regfile.sv`` and its
-bench change into ``tb/mud_tb.sv``, and the whole flow is run again from
-synthesis to recover area and power. The bench is fixed at release 1.1's.
-Release 1.2 is not released. Its release build (run record "Release 1.2,
-third attempt", flow of e60c086, built from a clean clone) meets both goals
-but fails sign-off's ``clocks`` item: five clock pins of one leaf reach
-62.0 ps of slew at TT against 60. Figures of that build: cell area 9,957.4
-um2, 1,192 delay cells, power 49.214 mW, ``clk`` mean insertion 438.7 ps at
-SS and 271.7 ps at FF, port registers within 23.8 ps of the mean, setup
-+27.5 ps at SS, hold +4.5 ps at FF, LEF equal to release 1.1's. For the
-integrator the mean insertion moves by -1.8 ps at SS and -5.2 ps at FF
-against release 1.1's 440.5 and 276.9. Its first attempt (run record
-"Release 1.2, first attempt") gave these figures against release 1.1's:
+Release 1.2 keeps release 1.1's register map, outline, pins, pin order,
+interfaces and budgets (``ID`` reads 0x4D554402), mends three faults at the
+ports, and runs the whole flow again to recover area and power. Run record:
+"Release 1.2 with the mended register crossing" (``runs/release_1_2.rst``).
+
+For firmware and the APB master:
+
+- An APB reset that ends an access in flight no longer cuts the register
+  crossing's handshake. The register file still answers the ended access,
+  and the first access after the reset waits for that and is then answered
+  by its own handshake, in up to 7 wait states at 8 ns (interface manual,
+  APB). In release 1.1 such an access could complete on the ended access's
+  acknowledge, with that access's read data at a ``pclk`` period below three
+  ``clk`` periods, or be reported done before its write was performed.
+- ``apb_rdata`` reads zero from edge 2 of an APB reset until the next access
+  ends. In release 1.1 it could take the ended access's read data there.
+- ``STATUS`` bits 6:0 change together, at the ``clk`` edge after the one
+  that samples the response's ``trig_start``. In release 1.1 the profile
+  field changed an edge before busy and phase.
+- ``pclk`` may run from 1.8 ns to 10.0 ns and stop while no access is in
+  flight (interface manual, APB). Both resets are applied at power-up.
+
+For the integrator: the LEF is release 1.1's byte for byte, and the block
+is timed as before. The mean ``clk`` insertion is 438.5 ps at SS and 270.9
+ps at FF, against release 1.1's 440.5 and 276.9, and the top's clock balance
+moves by that much.
+
+For the block, against release 1.1 (sign-off figures):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2, first attempt
+     - Release 1.2
    * - cell area (um2)
      - 10,625.7
-     - 9,992.8 (goal 10,100)
-   * - hold delay cells
-     - 7,530
-     - 1,379
+     - 9,976.8 (goal 10,100)
    * - power at full load (mW)
      - 49.85
-     - 49.58 (goal 49.3, missed)
-   * - ``clk`` mean insertion at SS and FF (ps)
-     - 440.5, 276.9
-     - 439.5, 273.8
-   * - port registers beyond 30 ps at SS
-     - none
-     - 62 (trigger sideband registers, up to +40.0 ps)
+     - 48.98 (goal 49.3)
+   * - setup at SS, hold at FF (ps)
+     - +8.9, +3.8
+     - +10.9, +3.5
+   * - clock slew at TT (ps)
+     - 50.8
+     - 55.8
 
-For the integrator nothing changes yet: the LEF is release 1.1's byte for
-byte and the mean insertion moves by 1 ps. The timing models of release 1.2
-are not written until it is signed off.
+The flow adds a stage that times the routed database at TT for clock-pin
+slew, and one that swaps cells to a slower threshold by slack after the
+post-route stage (floorplan document, Routing).
 
 Release 1.1 still builds from its tag v1.1 (b1c9e96), and release 1.0.1
 from commit 93995fe. Their own sign-off configurations now fail the ``lock``
-item on ``tb/mud_tb.sv`` alone, because the locked bench is release 1.1's
-merged file and those commits hold release 1.0's file with the change as a
-patch. A failed ``lock`` stops the run, so no other item is judged there.
+item on ``tb/mud_tb.sv`` alone, because the bench has changed since, and a
+failed ``lock`` stops the run, so no other item is judged there.
 
 Release 1.1
 -----------

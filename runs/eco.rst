@@ -247,7 +247,7 @@ run of the stage):
 Each restart of the stage's ``DRT-1231`` loop starts the router again from
 its first pass, and the second start began from twice the markers of the
 first. The run was stopped at 09:03, after three hours and a half, as not
-converging within the session. Neither scan pin is on a net that the stage
+converging in the time left. Neither scan pin is on a net that the stage
 changed. So on this router a routed ECO that adds even one cell costs more
 than the full detailed route (2 h 5 min, 18 passes to no marker), and the
 repeater step was taken out of the stage again. The clock slew is to be

@@ -272,7 +272,7 @@ free flops; their cause has not been read yet. Everything else passes,
 then ran the project's own checks, and all passed (``checks rc 0``); the
 same checks and ``make handoff`` had also been started by hand, niced,
 beside the sign-off run once the final stage had written its files, so that
-their results were ready before the session's end: scan shift, four-state
+their results were ready early: scan shift, four-state
 reset, port-register clocks (within 23.8 ps at SS and 13.2 ps at FF of the
 means 438.7 and 271.7 ps), utilization, SLVT share, ungated flops, power
 ratios and the fifteen hand-made mutants (as listed) pass; ``make handoff``

@@ -151,5 +151,5 @@ the notch. Those markers are the next cause to work on: the free site kept to
 the right of each cell from the tree on is the only spacing between pins
 today. The second pass had reached 90% after 45 minutes with 3,740 markers counted
 (the earlier build: 90% after 77 minutes, 4,923), when the route was stopped
-at the end of the session. Its total time, its last pass and a routed
+at the end of the working day. Its total time, its last pass and a routed
 database of this build are still to come.

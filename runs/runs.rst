@@ -370,3 +370,13 @@ given where the run reached the stage that measures them.
      - 0 router markers
      - 55.6% of the L, 9,957.4 um2
      - ``recovery_3.rst``
+   * - release 1.2 with the mended register crossing
+     - RTL 1763543, flow 90badc3, work folder
+     - ``make final`` from synthesis: TT slew stage (one register buffered, one leaf to BUFx16f_SL), post-route stage 16 buffers on 38 nets by the held route, leakage stage 4,793 SL to L and 15,504 L to R; detailed route 48 min 44 s; sign-off SIGNOFF PASS mud: 28 passed, both goals met (48.977 mW, 9,976.8 um2)
+     - +4.4 (final)
+     - 0.0
+     - +10.0 ps at FF (final)
+     - 0
+     - 0 router markers
+     - 55.7% of the L, 9,976.8 um2
+     - ``release_1_2.rst``

@@ -10,37 +10,33 @@ angles and a presence flag. It is hardened flat on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) as the level `mud`, with eight fakeram_256x128 macros, in an
 L-shaped outline around the slice's FFT.
 
-![routed layout](runs/route.png)
+![routed layout](runs/release_1_2.png)
 
-The layout above is the routed final database of release 1.0 (bank N top
+The layout above is the routed final database of release 1.2 (bank N top
 left, bank E bottom right, the FFT's notch in purple).
 
-**Status: release 1.2 built from a clean clone of e60c086 on an empty
-build folder; sign-off: SIGNOFF FAIL mud: 27 passed, failed: clocks (5 of 10,306 clock pins up to 62.0 ps of slew at TT, limit 60); both goals met. Release 1.1 (tag v1.1) and release 1.0.1
-signed off.** Release 1.1's change is merged into `rtl/` and `tb/`, and the
-bench is fixed at release 1.1's (`tb/`, `tests/cases/`). Release 1.2 runs
-the whole flow again on the merged RTL to recover area and power with the
-same function, outline, pins and limits. Its first attempt (flow of
-d49689a, `runs/recovery_1.rst`) orders the scan chains by clock gate and
-arrival (delay cells 7,530 to 1,379) and routed clean, but missed the power
-goal, one clock pin's slew and the port-register check. The second attempt
-(6c83a7b, `runs/recovery_2.rst`) mended the port registers at the tree stage.
-The third attempt (e60c086, `runs/recovery_3.rst`) makes the delay-chain
-stages that drive only the next stage BUFx6f and the trim buffers BUFx4f,
-gives the root's free flops leaf buffers of their own, and judges the port
-registers at both corners. `/var/cache/rel/run.sh e60c086` (a clean clone,
-`make -k signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`, then `make
-handoff`) built it from 07:22:50 on 23 December: 9,957.4 um2 (goal 10,100)
-against release 1.1's 10,625.7, 1,192 delay cells against 7,530, detailed
-route 1 h 23 min 50 s with no marker, the LEF release 1.1's byte for byte,
-and `SIGNOFF FAIL mud: 27 passed; failed: clocks` with power 49.214 mW (goal 49.3, met): five register clock pins of one leaf reach 62.0 ps of slew at TT (`estimate.slot[2].word[255]`); every own check passes (port registers within 23.8 ps) and `make handoff` passes. The own checks and `make handoff` were run by hand
-beside the sign-off run on the same database (section "Rebuild and
-sign-off" of the record). Release 1.2 is not yet tagged, and `signoff run
---release` was not run on it. The figures of the tables below are those of
-releases 1.0.1 and 1.1 unless a row names release 1.2. Release 1.1 still
-builds from its tag (b1c9e96) and release 1.0.1 from commit 93995fe, but
-their sign-off configurations now fail the `lock` item on `tb/mud_tb.sv`,
-the merged bench being the locked one.
+**Status: release 1.2 signed off: `SIGNOFF PASS mud: 28 passed` on the
+database that `make final` built in the work folder from the RTL and bench
+of 1763543 and the flow of 90badc3 (`runs/release_1_2.rst`), with
+`runs/signoff.csv` from that run (586d755), and `signoff run --release` on
+the same database ended in `SIGNOFF PASS mud: 29 passed`. Release 1.2 is
+tagged v1.2. The figures of this README's
+release 1.2 rows come from that run; the others name their own.** Release
+1.2 keeps release 1.1's register map, outline, pins and budgets, mends three
+faults at the ports (release notes): an APB reset no longer cuts the
+register crossing's handshake, `apb_rdata` is zero from edge 2 of an APB
+reset, and `STATUS` bits 6:0 change together. The bench has a test for each
+that fails on the RTL before the mends (08a3c25). The whole flow ran again:
+cell area 9,976.8 um2 (goal 10,100), power 48.977 mW (goal 49.3), setup
++10.9 ps at SS, hold +3.5 ps at FF, clock slew 55.8 ps at TT, port registers
+within 29.3 ps of the mean at SS, and the LEF release 1.1's byte for byte.
+Every own check and `make handoff` pass on the same database, and a CI rehearsal of 586d755 passed in 16 min 11 s. The build is not from a clean
+clone, and no rebuild of its commit has been run yet.
+
+The functional ECO flow (`make eco`, `flow/functional_eco/`) is not used by
+this layout. It made release 1.1 at tag v1.1 (b1c9e96), with the patches of
+`eco/errors_clear` held at that tag. The post-route stage still routes its
+changed nets with that flow's route passes.
 
 Release 1.0.1 is release 1.0's design and final database
 with new hand-off views: timing models that are never optimistic against
@@ -98,7 +94,9 @@ fields"); they are now patches to the merged `rtl/regfile.sv` in
 The RTL was frozen at commit 8de2cad. The freeze was lifted once, for the
 merge of release 1.1's change into `rtl/regfile.sv`, which makes it the base
 of release 1.2. A later change to `rtl/` needs a reason from a report, a
-review or a failing test, given in its commit.
+review or a failing test, given in its commit. Release 1.2's mends
+(1763543) are such changes, each with a bench test that failed before it
+(08a3c25).
 
 ## Targets and results
 
@@ -142,11 +140,11 @@ the commit that records them.
 | hand-off | views read back, abutment with the FFT, models never optimistic | `make handoff` on the release database writes and reads back every view (commit 3824488); the models against flat timing with the block's derates on all 5,592 port figures at SS and FF: none optimistic by more than 0.2 ps, setup at SS pessimistic by at most 5.7 ps; the top timing trial agrees on every interface; the abutment trial routes 702 of 702 nets, no violation | `runs/abutment.rst` |
 | ECO of release 1.1 | local route, goals from the cone comparison, `[frozen]` ports, pins, pin order, outline, clock tree, placement | 34 registers changed; cells added 88 (goal 112), removed 60 (goal 60), nets rerouted 280 (goal 338); 220 nets routed in two passes with every other wire held; frozen passes with the 60 removed cells excepted; the ECO stage after synthesis took about 25 minutes on eight threads, and 11 min 7 s in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
 | hand-off of release 1.1 | views read back, models never optimistic, LEF unchanged | `make handoff` on the ECO's database: 16,776 model figures, none optimistic by more than 0.2 ps; abutment, placement check and top timing trial pass; LEF equal to 1.0.1's byte for byte; the same in the rebuild of e80e20b | `runs/eco_errors_clear.rst`, `runs/signoff_6.rst` |
-| release 1.2: goals | cell area at most 10,100 um2, power at most 49.3 mW (`signoff/mud.toml`) | 9,957.4 um2 (met); 49.214 mW (met): clock 3.41, sequential 3.36, combinational 4.77, macro 37.68 mW against 3.98, 3.29, 4.89 and 37.69 in 1.1 (first attempt 49.584 mW) | `runs/recovery_3.rst` |
-| release 1.2: hold cells and clock | aims: at most 2,000 delay cells, mean insertion at most 400 ps at SS | 1,192 delay cells (121 on SI, 608 on D, 457 on macro inputs, 6 shared); insertion 438.7 ps mean at SS, 271.7 at FF, skew 80.8 ps (insertion aim missed by all three attempts) | `runs/recovery_3.rst` |
-| release 1.2: port registers and clock slew | within 30 ps of the mean (own check), 50 ps (sign-off); slew 60 ps | within 23.8 ps at SS and 13.2 ps at FF (own check passes); slew 62.0 ps at TT, the worst corner (5 pins over 60; sign-off `clocks` fails) | `runs/recovery_3.rst` |
-| release 1.2: timing | setup and hold not negative | setup +27.5 ps at SS (sign-off); hold +16.2 ps at SS, +4.5 at FF (sign-off) | `runs/recovery_3.rst` |
-| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads; 19 min 24 s for `.ci/run` at 4aea88f with an empty HOME, beside a sign-off run on eight threads; 19 min 22 s for `.ci/run` at 76fc20c with an empty HOME, beside the final stages of release 1.2's first attempt; 19 min 49 s at 85f5eab, beside a global route; 26 min 33 s at e60c086 with an empty HOME, beside synthesis and placement of the release build | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst`, `runs/signoff_7.rst` |
+| release 1.2: goals | cell area at most 10,100 um2, power at most 49.3 mW (`signoff/mud.toml`) | 9,976.8 um2 (met); 48.977 mW (met): clock 3.50, sequential 3.17, combinational 4.64, macro 37.67 mW; 49.309 mW before the leakage stage's threshold swaps | `runs/release_1_2.rst` |
+| release 1.2: hold cells and clock | aims: at most 2,000 delay cells, mean insertion at most 400 ps at SS | 1,064 hold buffers (final stage summary); insertion 438.5 ps mean at SS, 331.3 at TT, 270.9 at FF, skew 109.9 ps (insertion aim missed) | `runs/release_1_2.rst` |
+| release 1.2: port registers and clock slew | within 30 ps of the mean (own check), 50 ps (sign-off); slew 60 ps | within 29.3 ps at SS and 16.2 ps at FF (own check passes; sign-off port skew 29.3 ps); slew 55.8 ps at TT, the worst corner | `runs/release_1_2.rst` |
+| release 1.2: timing | setup and hold not negative | setup +10.9 ps at SS, +126.7 at TT, +172.0 at FF; hold +20.4 ps at SS, +11.7 at TT, +3.5 at FF; shift setup +466.4 ps at SS (sign-off) | `runs/release_1_2.rst` |
+| CI | well under 180 minutes, aim 20 | 19 min 27 s for `make ci` in a clean-clone rehearsal with an empty HOME beside synthesis and placement (069d91e); 27 min 39 s beside a sign-off run on twelve threads (02505ef); 21 min 32 s for `.ci/run` at f8bee6b, its first minutes beside `make handoff`; 23 min 20 s for `.ci/run` at 2b70735 with the ECO's function groups, beside the ECO's route passes on eight threads; 19 min 24 s for `.ci/run` at 4aea88f with an empty HOME, beside a sign-off run on eight threads; 19 min 22 s for `.ci/run` at 76fc20c with an empty HOME, beside the final stages of release 1.2's first attempt; 19 min 49 s at 85f5eab, beside a global route; 26 min 33 s at e60c086 with an empty HOME, beside synthesis and placement of the release build; 16 min 11 s for `.ci/run` at 586d755 with an empty HOME, beside the release run of sign-off and `make handoff` | `runs/route_5.rst`, `runs/signoff_5.rst`, `runs/eco_errors_clear.rst`, `runs/signoff_7.rst`, `runs/release_1_2.rst` |
 
 ## What is closed and what is open
 
@@ -176,7 +174,9 @@ Closed:
 - the causes of 1.1's delay cells and clock insertion, read from its final database (`runs/recovery_causes.rst`), and `scripts/tree_report`, which reports delay cells by endpoint, scan links by class, insertion by level and port-register offsets of any stage database;
 - scan chains stitched by clock gate and ordered again by arrival at the tree stage, with one lockup latch a chain where it steps up; links between gates fall from 6,187 to 199, SI delay cells from 6,302 to 109, and the scan shift simulation passes on the new chains (`runs/recovery_1.rst`);
 - the post-route stage routes only the nets that it touches, with every other wire held, and checks them with the router's rule check against the routed database (76fc20c); release 1.0's route patch rows left with their route;
-- release 1.2's goals: cell area 9,957.4 um2 (goal 10,100) and power 49.214 mW (goal 49.3) on the release build of e60c086, with the port-register check passing (within 23.8 ps), 1,192 delay cells and the LEF equal to 1.1's (`runs/recovery_3.rst`);
+- release 1.2: `SIGNOFF PASS mud: 28 passed` on the build of 1763543 and 90badc3, both goals met (9,976.8 um2, 48.977 mW), clock slew 55.8 ps at TT, every own check passing (`runs/release_1_2.rst`);
+- the register crossing after an APB reset, `apb_rdata` after an APB reset and `STATUS` across a trigger: RTL mends (1763543) with bench tests that fail before them (08a3c25), review cases P1 to P3, the interface manual's wait-state row for the first access after an APB reset and its `pclk` range;
+- clock-pin slew at TT: the typical-corner stage and the post-route stage's buffers for it (review case G10); the leakage stage's threshold swaps after the post-route stage
 - the two-field clear sweep of release 1.1's bench (commit 4aea88f): one write clears the trigger errors and the framing, refused or abort count, so each of the four copies in which one field loads zero on a clear fails; all fourteen hand-made mutants that the documents define are caught (`make check-mutants` on the merged RTL), and the function groups pass with coverage and mutants (`runs/eco_errors_clear.rst`);
 
 Open (none of these is a sign-off item; `signoff/pending` is empty):
@@ -187,8 +187,11 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
 - the ECO's hold step judges on placement parasitics, which read hold worse than the route does (rdata[0] -65.7 ps before the delay cells); it put in ten delay cells where the routed figures might have needed fewer;
 - the ECO's database is read back from DEF, which keeps no global connection rules (restored from `flow/pdn.tcl`) and no other data of the database alone; sign-off's `frozen` check compares it with release 1.0's;
 - a copy in which every field of `ERRORS` drops the event of its clear's cycle reads at the ports like a clear one `clk` edge later and passes the bench, as does a clear of `RESPONSES` that drops it; the two-field check takes the one-edge lag between the last trigger error and the count of a response's end from the RTL, which no document states (verification plan, Not checked);
-- release 1.2 (release build of e60c086) fails sign-off's `clocks` item on slew: five register clock pins of one leaf of an estimate slot gate reach 62.0 ps at TT against 60 (`estimate.slot[2].word[255]`); the cause is not yet read, and `--release`, the tag v1.2 and the integration notes' insertion table for 1.2 wait on it (`runs/recovery_3.rst`);
-- release 1.2's mean clock insertion is 438.7 ps at SS against the aim of about 400 ps, missed by all three attempts (439.5, not routed, 438.7); the delay chains between the datapath gate and the register gates, which hold the 40 ps, are unchanged. Its delay cells on macro inputs rose from 211 in 1.1 to 457;
+- release 1.2 was built in the work folder, not from a clean clone, and no rebuild of its commit has been run, so its database is not yet shown to rebuild byte for byte; the comments of the typical-corner and leakage scripts were rewritten after their stages ran (no command changed);
+- the leakage stage's own after-figures are wrong (setup -2,538.8 ps at SS in its session, +4.4 ps in a fresh session on its database); its swaps were judged in that session, and the cause is not read (`runs/release_1_2.rst`);
+- the bench never stops `pclk`, so the register file's acknowledge of a request that stayed up through a core reset (review case P4) is not exercised; the bench's model takes a report as begun one edge late, so an abort aimed at the edge that raises `rpt_valid` would be judged wrongly (no run aims there; verification plan, Not checked);
+- `pclk` below 8 ns is not timed; the interface manual's range rests on the APB path delays of the final database at SS (0.61 ns in, 0.42 ns out)
+- release 1.2's mean clock insertion is 438.5 ps at SS against the aim of about 400 ps; the delay chains between the datapath gate and the register gates, which hold the 40 ps, are unchanged
 - a first run of the third attempt's tree stage stopped in its second hold repair with RSZ-3009 on `control.cfg_noise[6]/QN`, a net with a link inside one gate (dont_touch in that pass); with the lockup latches freed during hold repairs the stage ran to its end, but the cause is not known and the comment in `flow/scan_common.tcl` names the latch, which was not shown;
 - `flow/cts.tcl` holds two keep-or-undo blocks of the same shape (port-gate trim and port leaf), which `duplicates` lists;
 - power recovery by `repair_timing -recover_power` at global route did not finish its first iteration in 25 minutes and is not used;
@@ -211,7 +214,7 @@ Debian packages it uses.
 | --- | --- |
 | `make ci` | the test command: model tests, four-state reset check, clock gating rules on the RTL, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan check, and sign-off's early run on the placed database |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement and scan stitch, under `build/mud/` |
-| `make cts`, `make route`, `make final` | the clock tree with the scan order and its floorplan check, the global and detailed routes, and the post-route ECO, fill, GDS and LEF |
+| `make cts`, `make route`, `make final` | the clock tree with the scan order and its floorplan check, the global and detailed routes, the clock-pin slew at TT, the post-route ECO, the leakage swaps, fill, GDS and LEF |
 | `make eco ECO=FOLDER` | a functional ECO on the final database under `build/mud/`, from a folder of patches to `rtl/` and `tb/`, built under `build/NAME/`: the patched copy, its synthesis, the cone comparison, the patch, placement and hold, the route of the touched nets in checked passes, fill, GDS and LEF; without `ECO=` it stops and says so |
 | `make handoff` | the integrator's views from a final database (`build/mud` by default, `HANDOFF_SOURCE=` for another), each read back; the timing models, checked against flat timing on every signal port at three drive and load cases; the abutment trial with its placement check and top timing |
 | `make -k signoff` | the final database, the whole sign-off run, each of the project's own checks on it and the hand-made mutants of the `ERRORS` clear (`-k` runs every check even after one fails) |
@@ -230,6 +233,6 @@ Debian packages it uses.
 | `tests/cases/` | cases written by the model (generated, see `doc/model.rst`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages, the notch pin order, the hand-off rules (`flow/handoff/`) and the functional ECO flow (`flow/functional_eco/`) |
-| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks, hand-made mutants), the tree report of a stage database, the net length by kind and the router markers by region and cell family |
+| `scripts/` | the project's own checks (floorplan, SLVT share, utilization, power ratios, ungated flops, four-state reset, scan shift, port-register clocks, hand-made mutants), the tree report of a stage database, the net length by kind and the router markers by region and cell family, and the flop models that the netlist checks add to the bench's |
 | `signoff/` | the sign-off configuration (`mud.toml`), the specification's locked limits, open items |
 | `runs/` | run table and records |
